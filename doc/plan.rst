@@ -1,0 +1,426 @@
+Portlaw-SRH specification
+=========================
+
+Portlaw-SRH turns packet descriptors into SR-MPLS label stacks for the eight
+forwarding pipes of a 4.8 Tb/s provider-edge router. Each pipe takes one
+descriptor a cycle and returns, after a fixed latency, the label stack to push
+(up to 12 labels) or a drop or miss status. The block runs at 1.0 GHz on
+``clk_core`` in ASAP7 and is built as eight identical hardened partitions
+(``srh_pipe``, instances ``u_pipe0`` to ``u_pipe7``) around a flat spine in
+``srh_top``. The spine retimes descriptors and results, and carries the
+register port on ``clk_reg`` and the write broadcaster that configures the
+pipes.
+
+Ports, registers and what you see at them are given in the interface
+description. This document gives the function, the table formats, the clocks
+and resets, the floorplan and the budgets.
+
+Function
+--------
+
+Descriptor
+~~~~~~~~~~
+
+A descriptor is 96 bits wide and carries no opcode. A cycle with
+``desc_valid[p]`` set delivers one descriptor to pipe ``p``.
+
+========  ==========  ===========================================
+bits      field       meaning
+========  ==========  ===========================================
+95:64     color       SR policy color
+63:40     endpoint    endpoint index from the route lookup
+39:24     flow_hash   flow hash, used for the weighted list choice
+23:0      tag         returned unchanged with the result
+========  ==========  ===========================================
+
+Result
+~~~~~~
+
+Every descriptor returns exactly one result on its own pipe, in order, 16
+cycles after it was presented (see Latency). A result carries the tag, a
+status, a label count and 12 label positions of 20 bits. Label 0 is the top of
+the stack and lies in the lowest 20 bits of the pipe's ``stack_labels`` field.
+Positions at and above the count are 0. For every status other than push the
+count is 0 and all labels are 0.
+
+=====  ===============  =====================================================
+code   status           cause
+=====  ===============  =====================================================
+0      push             the stack is to be pushed
+1      no policy        pipe not enabled, no key matches, or no valid path
+2      drop, nesting    a local binding SID is left after the last stage
+3      drop, overflow   a list over 12 labels, a nested count of 7, or a
+                        merged stack over 12 labels
+=====  ===============  =====================================================
+
+The first cause found in pipeline order decides the status. No policy is found
+before any overflow, and overflow at list fetch or in a binding-SID stage is
+found before a nesting drop.
+
+Policy match
+~~~~~~~~~~~~
+
+The policy table has 512 entries in two ways of 256 sets. The set is an 8-bit
+fold of color and endpoint::
+
+    set = color[31:24] ^ color[23:16] ^ color[15:8] ^ color[7:0]
+        ^ endpoint[23:16] ^ endpoint[15:8] ^ endpoint[7:0]
+
+Set ``s`` of way ``w`` holds a 64-bit key row in ``fakeram_256x64`` and a
+128-bit policy row in ``fakeram_256x128``. The four macros are read in the same
+cycle at the same set. A way hits when its key row is valid and its color and
+endpoint equal the descriptor's. If both ways hit, way 0 is taken. If neither
+hits, the status is no policy.
+
+=======  =========  ==========================
+bits     field      meaning
+=======  =========  ==========================
+63       valid      the row holds a policy
+62:56    reserved   written 0, ignored
+55:24    color      policy color
+23:0     endpoint   endpoint index
+=======  =========  ==========================
+
+Path selection
+~~~~~~~~~~~~~~
+
+A policy row holds two candidate paths: the active path in bits 127:64 and the
+backup path in bits 63:0. The active path is used if its valid bit is set,
+else the backup path if its valid bit is set, else the status is no policy.
+
+=========  =========  ===============================================
+path bits  field      meaning
+=========  =========  ===============================================
+63         valid      the path can be used
+62         reserved   written 0
+61:60      last       index of the last segment list in use (0 to 3)
+59:56      reserved   written 0
+55:0       entries    entry ``k`` in bits ``14k+13:14k``
+=========  =========  ===============================================
+
+An entry holds a list index in its bits 13:6 and a weight (0 to 63) in its bits
+5:0. The list is chosen from the flow hash through a 6-bit selector::
+
+    selector = flow_hash[5:0] ^ flow_hash[11:6] ^ {2'b00, flow_hash[15:12]}
+
+With ``c[k]`` the sum of the weights of entries 0 to ``k``, the chosen entry is
+the first ``k`` below ``last`` with ``selector < c[k]``, and entry ``last`` if
+there is none. Weights that add up to 64 therefore share the flows in
+proportion. An entry of weight 0 below ``last`` is never chosen. Only entry
+``last`` takes the flows beyond the sum of the others, whatever its own weight.
+
+List fetch
+~~~~~~~~~~
+
+The list index addresses a 256-bit list row held in two ``fakeram_256x128``
+macros side by side. The low macro holds labels 0 to 5 and the count, and the
+high macro holds labels 6 to 11.
+
+=============  ==================================================
+row bits       field
+=============  ==================================================
+20i+19:20i     label ``i`` for ``i`` = 0 to 5
+123:120        count (0 to 15)
+127:124        reserved, written 0
+20i+27:20i+8   label ``i`` for ``i`` = 6 to 11 (bits 247:128)
+255:248        reserved, written 0
+=============  ==================================================
+
+A count over 12 is a drop for overflow. A count of 0 gives an empty stack with
+status push.
+
+Binding-SID stages
+~~~~~~~~~~~~~~~~~~
+
+A label is a local binding SID when the pipe's ``BSID`` register has
+``RANGE_ENABLE`` set and the label's bits 19:8 equal ``BASE``. The range is
+therefore 256 labels, aligned to 256. Only positions below the current count
+are compared. With ``RANGE_ENABLE`` clear no label is local.
+
+Each stage finds the first local label, at position ``i``. Its bits 7:0 address
+the stage's nested-list macro (one ``fakeram_256x128``), whose row holds a
+count ``n`` in bits 122:120 and six labels, label ``j`` in bits
+``20j+19:20j``. Bits 127:123 are reserved. The stage splices the nested list
+into the stack in place of label ``i``:
+
+* positions below ``i`` keep their labels,
+* positions ``i`` to ``i+n-1`` take nested labels 0 to ``n-1``,
+* the old labels after position ``i`` follow from position ``i+n``,
+* the new count is ``count - 1 + n``, and positions at and above it are 0.
+
+A nested count of 0 removes the binding SID. A nested count of 7 is a drop for
+overflow, and so is a new count over 12. A stage that finds no local label
+passes the stack unchanged. The second stage works on the first stage's
+result, so a nested list may itself start or contain a binding SID.
+
+The delivered design has two stages (``BSID_STAGES`` = 2). After the last
+stage, any local label below the count is a drop for nesting. Both stages'
+macros hold the same nested lists, and one commit writes both.
+
+Enable
+~~~~~~
+
+Tables are held in SRAM and survive both resets, so a pipe has its own enable
+bit (``CONTROL.ENABLE``) that resets to 0. While it is 0 every descriptor
+returns no policy, whatever the tables hold. Software enables a pipe after it
+has written its tables.
+
+Latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each pipe accepts a descriptor in every cycle, 8 descriptors a nanosecond for
+the block, against the 7.1 a nanosecond of 48 ports of 100GbE at minimum packet
+size. A descriptor presented at the west pins in cycle ``t`` (sampled at the
+end of that cycle) gives its result at the east pins in cycle ``t + 16``. The
+count is the same on every pipe and for every status, so results leave in the
+order of their descriptors. With one binding-SID stage the latency is 13.
+
+=====  =======  ==================================================
+cycle  level    work
+=====  =======  ==================================================
+1      spine    west pin register
+2      spine    descriptor retiming, idle slots may take a configuration operation
+3      pipe     input register, enable check
+4      pipe     set hash, address of keys and policy rows
+5      pipe     key compare, hit way selects its policy row
+6      pipe     path and list choice, list address
+7      pipe     labels and count registered, list overflow check
+8      pipe     stage 1: compare labels with the local range
+9      pipe     stage 1: first hit, nested-list address, splice masks
+10     pipe     stage 1: merge of the nested list into the stack
+11-13  pipe     stage 2, as stage 1
+14     pipe     result check, pipe output register
+15     spine    result retiming
+16     spine    east pin register
+=====  =======  ==================================================
+
+The merge (cycles 10 and 13) runs from the registered splice position and masks
+and the macro's output to the registered stack in one cycle. It is the block's
+critical path.
+
+Configuration
+-------------
+
+Software reaches the block through the register port, a four-phase
+request/acknowledge handshake on ``clk_reg`` with a 24-bit word address and 32
+data bits. ``reg_addr[23:20]`` selects the spine's own registers (0), pipe
+``p`` (``p + 1``) or all eight pipes (15, writes only). The register half of the
+port, in the ``clk_reg`` domain, answers spine addresses itself and passes pipe
+operations to the core half in the ``clk_core`` domain through level
+synchronizers.
+
+The core half holds one operation at a time. It places the operation in the
+next idle slot of each addressed pipe at cycle 2, so that it travels down the
+pipe like a descriptor. A slot is idle when the pipe's west pin register holds
+no descriptor. Under a full-rate stream an operation therefore waits until the
+stream pauses. The operation completes when it leaves the pipe at cycle 14, and
+the core half acknowledges when every addressed pipe has completed. The next
+request is taken only after that, so a pipe never holds two operations.
+
+Tables are written through a 256-bit staging register in each pipe: software
+writes the row in 32-bit words, then writes ``COMMIT`` with the table and row.
+The commit writes the macro when it passes the macro's own address cycle, so a
+descriptor ahead of the commit sees the old row and one behind it sees the new
+row. Because only one operation is in flight, the staging register is stable
+while the commit travels. The ``BSID`` register is held as three copies, in
+stage 1, stage 2 and the result check, each written as the operation passes it.
+Every descriptor therefore sees one value of ``BSID`` from end to end.
+
+A key row and its policy row are written by two commits, and a descriptor
+between them sees the new row of one and the old row of the other. To add a
+policy, write the policy row first and the key row last. To change one, clear
+the key's valid bit first, then write the policy row, then the key. To remove
+one, clear the key's valid bit. The register map and the outcomes where
+requests meet are in the interface description.
+
+Clocks, resets and modes
+------------------------
+
+=========  ===========  =============  ===========================================
+clock      func         shift          use
+=========  ===========  =============  ===========================================
+clk_core   1.0 ns       10 ns          descriptors, results, tables, core half
+clk_reg    10 ns        10 ns          register half of the register port only
+=========  ===========  =============  ===========================================
+
+The two clocks are asynchronous. Only four signals cross between them, each
+through a two-flop synchronizer: the request level (``clk_reg`` to
+``clk_core``), the completion level (back), and each reset into the other
+domain. The operation, address, write data and request phase are held stable
+by the handshake and sampled only after their level has passed its
+synchronizer, and so is the completion's read data and phase.
+
+Resets
+~~~~~~
+
+Both resets are active low and asynchronous at the pins. Each must stay low for
+at least 40 ns with both clocks running, which is 40 ``clk_core`` cycles and 4
+``clk_reg`` cycles. That length covers the domain's own synchronizer and reset
+tree and the synchronizer that tells the other domain.
+
+``rst_core_n`` enters a reset synchronizer in the spine (asserted
+asynchronously, released after two ``clk_core`` edges) and then a pipelined
+reset tree of three register levels, equal in depth to every leaf, with no hop
+over 350 um. Every pipe (``rst_n`` at each partition) and the spine therefore
+leave reset on the same edge. Inside the domain the reset is synchronous and
+clears only valid bits, state machines and configuration registers. Datapath
+registers and the tables have no reset.
+
+``rst_reg_n`` enters its own reset synchronizer in the ``clk_reg`` domain.
+Both resets also pass through a plain two-flop synchronizer into the other
+domain, which sees them as a level on both edges. No flip-flop of a running
+domain is cleared asynchronously by the other domain's reset.
+
+``stack_valid`` and ``reg_ack`` are gated at the pins by the output of their
+domain's reset synchronizer, so each falls as soon as its reset is asserted,
+even with the clock stopped.
+
+========================  ==========================================================
+event                     effect
+========================  ==========================================================
+``rst_core_n`` low        descriptors are dropped, ``stack_valid`` is 0, results in
+                          flight are lost, every pipe's ``CONTROL`` and ``BSID`` are
+                          cleared, pending register operations are cancelled. The
+                          register half sees the reset, withdraws a request it had
+                          passed to the core and accepts no new one.
+``rst_core_n`` released   with E1 the first ``clk_core`` edge that samples
+                          ``rst_core_n`` high, the first descriptor accepted is the
+                          one sampled at E6. It returns no policy because every
+                          pipe is disabled. With G1 the first ``clk_reg`` edge that
+                          samples ``rst_core_n`` high, a withdrawn register request
+                          is acknowledged from G3 with no effect and read data 0,
+                          ``STATUS.CORE_RESET`` is set, and new requests sampled at
+                          G3 or later are accepted.
+``rst_reg_n`` low         ``reg_ack`` is 0 and ``reg_req`` is ignored. An operation
+                          that is not yet in any pipe's slot is cancelled. A
+                          broadcast can thus have reached some pipes and not
+                          others. Operations already in a slot complete in the
+                          pipe, and their completion is discarded.
+``rst_reg_n`` released    with F1 the first ``clk_reg`` edge that samples
+                          ``rst_reg_n`` high, a request sampled at F3 or later is
+                          accepted.
+both low together         both domains reset as above. Release order is free.
+========================  ==========================================================
+
+A request that the core half had already completed when ``rst_core_n`` fell may
+instead be acknowledged normally. Either way every pipe is disabled after a core
+reset, and stays so until software enables it again. After its own reset the
+register half accepts a request only when the synchronized completion level is
+0, and the core half accepts one only after it has seen the synchronized request
+level at 0. A completion carries the phase bit of its request, and a completion
+of the wrong phase is never taken.
+
+Modes and test
+~~~~~~~~~~~~~~
+
+The block has two modes. In ``func`` mode ``scan_en`` is 0. In ``shift`` mode
+``scan_en`` is 1 and both clocks run at 100 MHz. Every flip-flop except those
+of the synchronizers is a scan flip-flop. Each partition has 8 chains
+(``scan_in[8p+k]`` to ``scan_out[8p+k]``) and the spine 6 (chains 64 to 69,
+the last of them in the ``clk_reg`` domain). Each chain stays in one clock
+domain. Pipeline registers are clock-gated by their slot's valid bit through
+an integrated clock gate whose test enable is ``scan_en``. ASAP7's scan
+flip-flop has only an inverted output, so a chain may invert data between
+cells. Scan is inserted after synthesis, and the RTL declares the scan ports
+with the outputs tied to 0.
+
+Floorplan
+---------
+
+The die holds two rows of four partitions mirrored across a horizontal spine.
+Pipes 0 to 3 form the south row and pipes 4 to 7 the north row, each numbered
+from west to east. Every partition is the same layout, with its macro row
+along its own north edge and its ports along its own south edge. The north row
+is placed unmirrored and the south row mirrored about the x axis, so every
+partition's ports face the spine.
+
+Descriptors enter at the west edge and stacks leave at the east edge, both in
+pipe order. The register port is on the north edge, and clocks, resets and
+scan on the south edge with ``clk_core`` near its centre. West and east pins
+lie between y = 0 and the height of the reduced die, so they keep their exact
+positions in both outlines.
+
+Partition
+~~~~~~~~~
+
+The eight macros stand in one row along the north edge in pipeline order from
+west to east: the two key macros stacked, the two policy rows, the two list
+halves, then the stage 1 and stage 2 nested-list macros. All their pins are on
+one vertical M4 edge, so pairs face each other across a shared logic channel,
+and no macro is rotated. The band between the macro row and the south edge
+holds the pipeline registers, the merge crossbars and the staging register.
+Descriptor ports are in the west half of the south edge and result ports in
+the east half, so data flows from west to east inside the partition as across
+the die. Partitions route on M1 to M6.
+
+Spine height
+~~~~~~~~~~~~
+
+At the spine's east end about 2,168 result bits cross from west to east, and
+inside the spine only M2, M4 and M6 run in that direction (the partitions take
+M1 to M6 and M7 is vertical). M2 is left to the cells' own wiring. M4 has a
+pitch of 48 nm and M6 of 64 nm, so a spine of height ``h`` um offers
+``h / 0.048 + h / 0.064`` tracks. The router's 25% capacity reduction and the
+grid's via stacks leave about 60% of them. An 80 um spine gives 2,917 tracks,
+about 1,750 usable, against a demand of 2,168. A spine of 100 um gives 3,646,
+about 2,190 usable, which carries the demand. The spine's power grid keeps M4
+and M6 free of straps.
+
+Outlines
+~~~~~~~~
+
+The partition outline follows from its placed area at the utilization target
+(standard cells, taps and macros over the core). The die is four partitions
+and three 10 um channels wide plus two 24 um edge strips, and two partitions
+and the spine tall. The reduced outline takes a strip from the north edge:
+each partition loses the height that lifts its utilization from 52% to 56%,
+the spine moves down by one partition's loss, and the die loses two.
+
+=====================  =============================  =============================
+item                   base outline                   reduced outline
+=====================  =============================  =============================
+partition              185 x 131 um, 52% (estimate)   185 x 122 um, 56% (estimate)
+spine height           100 um                         100 um
+edge strips            24 um each                     24 um each
+channels               10 um, no logic                10 um, no logic
+die                    818 x 362 um (estimate)        818 x 344 um (estimate)
+=====================  =============================  =============================
+
+The estimates assume 23,000 cells of about 2,800 um2 and 9,831 um2 of macros
+in each partition. The measured outlines replace them as runs give them.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+Every path is timed at SS, 0.63 V, 100 C for setup and at FF for hold, with 30
+ps of setup and 8 ps of hold uncertainty and a 5% derate on cells and nets. The
+SRAMs have only a typical timing view, so they take a 10% derate, and every
+figure that rests on them is an estimate. Their clock to output is 218 ps, 240
+ps derated.
+
+================================  ==================================================
+path                              budget
+================================  ==================================================
+merge, macro to stack register    240 ps macro, about 300 ps of select fan-out and
+                                  mux, about 300 ps for wire and setup
+west pin to west register         450 ps outside, so the west registers stand in the
+                                  west strip
+east register to east pin         400 ps outside, so the east registers stand in the
+                                  east strip
+spine register to register        at most about 350 um of wire
+partition ports                   500 ps on each side of the boundary, because the
+                                  partition registers its inputs in its first stage
+                                  and drives its outputs from its last
+================================  ==================================================
+
+Port budgets count from the mean clock arrival at the port registers. The only
+timing exceptions are the crossing between ``clk_reg`` and ``clk_core`` and the
+asynchronous reset pins, each bounded by a maximum delay with no hold check.
+There is no multicycle path.
+
+Power
+~~~~~
+
+For IR analysis each ``fakeram_256x128`` takes 4 mW and each ``fakeram_256x64``
+2.5 mW at full rate. The 3% static drop is shared between the levels, because
+their drops add: 1.0% inside a partition and 2.0% at the top.
