@@ -64,7 +64,7 @@ pins. A transfer has four phases:
 #. You raise ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata``
    valid, and hold them stable until ``reg_ack`` rises.
 #. The block raises ``reg_ack``. For a read, ``reg_rdata`` is valid while
-   ``reg_ack`` is 1. For a write it is 0.
+   ``reg_ack`` is 1. For a write, and whenever ``reg_ack`` is 0, it is 0.
 #. You drop ``reg_req``.
 #. The block drops ``reg_ack``. You may raise the next request in the cycle
    after you see ``reg_ack`` at 0.

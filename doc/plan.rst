@@ -302,13 +302,19 @@ event                     effect
 both low together         both domains reset as above. Release order is free.
 ========================  ==========================================================
 
-A request that the core half had already completed when ``rst_core_n`` fell may
-instead be acknowledged normally. Either way every pipe is disabled after a core
+``STATUS.CORE_RESET`` is set whenever the register half sees the core in reset,
+so after power-up it reads 1 if ``rst_reg_n`` was released before
+``rst_core_n``, and 0 if both were released together. A request that the core
+half had already completed when ``rst_core_n`` fell may instead be
+acknowledged normally. Either way every pipe is disabled after a core
 reset, and stays so until software enables it again. After its own reset the
 register half accepts a request only when the synchronized completion level is
 0, and the core half accepts one only after it has seen the synchronized request
 level at 0. A completion carries the phase bit of its request, and a completion
-of the wrong phase is never taken.
+of the wrong phase is never taken. These rules rely on ``clk_reg`` being slower
+than ``clk_core``, so the register port is used in ``func`` mode only. After a
+core reset the core half is out of reset (E6, 6 ns) long before the register
+half takes the next request (G3, at least 20 ns).
 
 Modes and test
 ~~~~~~~~~~~~~~
