@@ -1,0 +1,193 @@
+# Portlaw-SRH build
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := pipe
+.DELETE_ON_ERROR:
+.PHONY: FORCE
+
+export FLOW_HOME ?= /opt/orfs/flow
+export FLOW_DIR := $(CURDIR)/flow
+export THREADS
+
+# Pipe sources and settings
+PIPE_BUILD := build/srh_pipe
+PIPE_RTL := rtl/srh_clock_gate.v rtl/srh_sram_256x64.v rtl/srh_sram_256x128.v \
+            rtl/srh_policy_match.v rtl/srh_path_select.v rtl/srh_list_fetch.v rtl/srh_bsid_stage.v \
+            rtl/srh_result_check.v rtl/srh_pipe_config.v rtl/srh_pipe.v
+PIPE_FUNC_SDC := constraints/srh_pipe.func.sdc
+PIPE_SHIFT_SDC := constraints/srh_pipe.shift.sdc
+PIPE_OUTLINE ?= base
+PIPE_UTILIZATION := $(if $(filter reduced,$(PIPE_OUTLINE)),56,52)
+PIPE_PLACE_DENSITY ?= 0.60
+
+pipe_env = BUILD_DIR=$(CURDIR)/$(PIPE_BUILD) DESIGN=srh_pipe \
+           SDC_FUNC=$(CURDIR)/$(PIPE_FUNC_SDC) SDC_SHIFT=$(CURDIR)/$(PIPE_SHIFT_SDC) \
+           UTILIZATION=$(PIPE_UTILIZATION) PLACE_DENSITY=$(PIPE_PLACE_DENSITY)
+
+# Content stamps
+# A stage reruns when the content of its inputs or settings changes, not their dates: each stamp holds a hash of
+# them and is rewritten only when that hash changes.
+define stamp
+$(PIPE_BUILD)/stamps/$(1).sum: $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ echo '$(3)'; sha256sum $(2); } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; echo "stamp: $(1) inputs changed"; fi
+endef
+
+# Run one place-and-route stage with its log, run time and peak memory
+# Arguments: the script in flow/pipe, the log's name, and settings for the script.
+define run_stage
+@mkdir -p $(PIPE_BUILD)/logs
+@echo "flow: srh_pipe $(2)"
+@$(pipe_env) $(3) /usr/bin/time -f 'flow: $(2) took %e s, peak %M kB' -o $(PIPE_BUILD)/logs/$(2).time \
+    $(PNR) flow/pipe/$(1).tcl > $(PIPE_BUILD)/logs/$(2).log 2>&1 || { tail -30 $(PIPE_BUILD)/logs/$(2).log; exit 1; }
+@grep '^flow:\|^scan:\|^check:' $(PIPE_BUILD)/logs/$(2).log || true
+@cat $(PIPE_BUILD)/logs/$(2).time
+endef
+
+# Synthesis
+synth_env = SYNTH_TOP=srh_pipe SYNTH_RTL="$(PIPE_RTL)" SYNTH_SDC=$(PIPE_FUNC_SDC)
+
+$(eval $(call stamp,synth,$(PIPE_RTL) $(SYNTH_SCRIPT) $(PIPE_FUNC_SDC),synth))
+$(PIPE_BUILD)/1_synth.v: $(PIPE_BUILD)/stamps/synth.sum
+	@mkdir -p $(PIPE_BUILD)/logs
+	@echo "flow: srh_pipe synth"
+	@$(synth_env) SYNTH_NETLIST=$@ SYNTH_REPORTS=$(PIPE_BUILD)/reports SYNTH_STAGES=$(PIPE_BUILD)/synth_stages \
+	    /usr/bin/time -f 'flow: synth took %e s, peak %M kB' -o $(PIPE_BUILD)/logs/synth.time \
+	    $(SYNTH) $(SYNTH_SCRIPT) > $(PIPE_BUILD)/logs/synth.log 2>&1 || { tail -30 $(PIPE_BUILD)/logs/synth.log; exit 1; }
+	@grep -A4 '^cells ' $(PIPE_BUILD)/logs/synth.log
+	@cat $(PIPE_BUILD)/logs/synth.time
+
+# One-off count at a single binding-SID stage, by a parameter override at run time
+$(PIPE_BUILD)/bsid1/1_synth.v: $(PIPE_RTL) $(SYNTH_SCRIPT) $(PIPE_FUNC_SDC)
+	@mkdir -p $(@D)
+	@echo "flow: srh_pipe synth at BSID_STAGES=1"
+	@$(synth_env) SYNTH_NETLIST=$@ SYNTH_REPORTS=$(@D)/reports SYNTH_PARAMETERS=BSID_STAGES=1 \
+	    $(SYNTH) $(SYNTH_SCRIPT) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	@grep -A4 '^cells ' $(@D)/synth.log
+
+# Floorplan, macros, pins, taps and power grid
+$(eval $(call stamp,floorplan,$(PIPE_BUILD)/1_synth.v flow/common.tcl flow/pipe/floorplan.tcl flow/pipe/pdn.tcl $(PIPE_FUNC_SDC),$(PIPE_UTILIZATION)))
+$(PIPE_BUILD)/2_floorplan.odb: $(PIPE_BUILD)/stamps/floorplan.sum
+	$(call run_stage,floorplan,floorplan)
+
+# Scan flop swap
+$(eval $(call stamp,scan,$(PIPE_BUILD)/2_floorplan.odb flow/common.tcl flow/scan.tcl flow/pipe/scan.tcl,scan))
+$(PIPE_BUILD)/3_scan.odb: $(PIPE_BUILD)/stamps/scan.sum
+	$(call run_stage,scan,scan)
+
+# Global placement
+$(eval $(call stamp,place,$(PIPE_BUILD)/3_scan.odb flow/common.tcl flow/pipe/place.tcl $(PIPE_FUNC_SDC),$(PIPE_PLACE_DENSITY)))
+$(PIPE_BUILD)/4_gplace.odb: $(PIPE_BUILD)/stamps/place.sum
+	$(call run_stage,place,place)
+
+# Scan stitching
+$(eval $(call stamp,stitch,$(PIPE_BUILD)/4_gplace.odb flow/common.tcl flow/scan.tcl flow/pipe/stitch.tcl,stitch))
+$(PIPE_BUILD)/5_stitch.odb: $(PIPE_BUILD)/stamps/stitch.sum
+	$(call run_stage,stitch,stitch)
+
+# Detailed placement and repair
+$(eval $(call stamp,detail,$(PIPE_BUILD)/5_stitch.odb flow/common.tcl flow/pipe/detail.tcl $(PIPE_FUNC_SDC),detail))
+$(PIPE_BUILD)/6_placed.odb: $(PIPE_BUILD)/stamps/detail.sum
+	$(call run_stage,detail,detail)
+
+# Placed timing report
+$(eval $(call stamp,report,$(PIPE_BUILD)/6_placed.odb flow/common.tcl flow/pipe/report.tcl $(PIPE_FUNC_SDC) $(PIPE_SHIFT_SDC),report))
+$(PIPE_BUILD)/reports/6_func_summary.rpt: $(PIPE_BUILD)/stamps/report.sum
+	$(call run_stage,report,report_func,REPORT_MODE=func)
+	$(call run_stage,report,report_shift,REPORT_MODE=shift)
+
+# Flow checks on the stitched design
+$(eval $(call stamp,check,$(PIPE_BUILD)/5_stitch.odb flow/common.tcl flow/checks.tcl flow/pipe/check.tcl $(PIPE_FUNC_SDC) $(PIPE_SHIFT_SDC),check))
+$(PIPE_BUILD)/checks.pass: $(PIPE_BUILD)/stamps/check.sum
+	$(call run_stage,check,check_func,CHECK_MODE=func)
+	$(call run_stage,check,check_shift,CHECK_MODE=shift)
+	@touch $@
+
+# Netlist of the stitched design
+$(eval $(call stamp,netlist,$(PIPE_BUILD)/5_stitch.odb flow/common.tcl flow/pipe/netlist.tcl,netlist))
+$(PIPE_BUILD)/5_stitch.v $(PIPE_BUILD)/5_stitch.def: $(PIPE_BUILD)/stamps/netlist.sum
+	$(call run_stage,netlist,netlist)
+
+# Floorplan and scan check
+check_floorplan = $(pipe_env) CHECK_DB=$(CURDIR)/$(1) CHECK_SETTINGS=$(CURDIR)/$(2) CHECK_OUTLINE=$(PIPE_OUTLINE) \
+                  $(PNR) scripts/check_floorplan.tcl
+
+$(PIPE_BUILD)/check_floorplan.pass: $(PIPE_BUILD)/5_stitch.odb $(PIPE_BUILD)/2_floorplan.settings scripts/check_floorplan.tcl
+	@$(call check_floorplan,$<,$(PIPE_BUILD)/2_floorplan.settings) > $(PIPE_BUILD)/logs/check_floorplan.log 2>&1 \
+	    || { grep '^check_floorplan' $(PIPE_BUILD)/logs/check_floorplan.log; exit 1; }
+	@grep '^check_floorplan' $(PIPE_BUILD)/logs/check_floorplan.log
+	@touch $@
+
+$(PIPE_BUILD)/2_floorplan.settings: $(PIPE_BUILD)/2_floorplan.odb
+
+# SLVT share
+$(PIPE_BUILD)/check_slvt.pass: $(PIPE_BUILD)/5_stitch.def scripts/check_slvt.py
+	@python3 scripts/check_slvt.py $(PIPE_BUILD)/5_stitch.def
+	@touch $@
+
+# Equivalence of the stitched netlist with the RTL
+$(PIPE_BUILD)/equiv.pass: $(PIPE_BUILD)/5_stitch.v $(PIPE_RTL) $(EQUIV_SCRIPT)
+	@EQUIV="$(EQUIV)" SYNTH="$(SYNTH)" THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) STAGES=$(PIPE_BUILD)/synth_stages \
+	    bash $(EQUIV_SCRIPT) srh_pipe $(CURDIR)/$(PIPE_BUILD)/equiv $(CURDIR)/$< $(PIPE_RTL)
+	@touch $@
+
+# Targets
+.PHONY: pipe pipe-synth pipe-synth-bsid1 pipe-floorplan pipe-place pipe-early-def pipe-early equiv-pipe ci-pipe \
+        check-pipe check-selftest ci clean-pipe
+
+pipe: $(PIPE_BUILD)/reports/6_func_summary.rpt
+pipe-synth: $(PIPE_BUILD)/1_synth.v
+pipe-synth-bsid1: $(PIPE_BUILD)/bsid1/1_synth.v
+pipe-floorplan: $(PIPE_BUILD)/2_floorplan.odb
+pipe-place: $(PIPE_BUILD)/6_placed.odb
+
+# Placed DEF for the early sign-off run, and the run itself
+pipe-early-def: $(PIPE_BUILD)/5_stitch.def
+	@echo "flow: placed DEF for the early sign-off run: $<"
+
+pipe-early: $(PIPE_BUILD)/5_stitch.def
+	signoff run signoff/srh_pipe.toml --early $<
+
+equiv-pipe: $(PIPE_BUILD)/equiv.pass
+
+check-pipe: $(PIPE_BUILD)/check_floorplan.pass $(PIPE_BUILD)/check_slvt.pass
+
+# Flow through global placement and stitching, with its checks
+ci-pipe: $(PIPE_BUILD)/checks.pass check-pipe
+
+# Show that each check fails on its bad input
+define expect_failure
+@echo "selftest: $(1) must fail"
+@if $(2) > $(PIPE_BUILD)/logs/selftest.log 2>&1; then \
+    cat $(PIPE_BUILD)/logs/selftest.log; echo "selftest: $(1) was not caught"; exit 1; \
+else \
+    grep -h 'FAIL\|MISS\|Error' $(PIPE_BUILD)/logs/selftest.log | head -4; \
+fi
+endef
+flow_check = $(pipe_env) CHECK_MODE=func $(1) $(PNR) flow/pipe/check.tcl
+
+check-selftest: $(PIPE_BUILD)/5_stitch.odb $(PIPE_BUILD)/2_floorplan.settings
+	$(call expect_failure,check_slvt over its limit,python3 scripts/check_slvt.py tests/cases/slvt_over_limit.def)
+	$(call expect_failure,check_slvt on an unparsed line,python3 scripts/check_slvt.py tests/cases/slvt_unparsed.def)
+	$(call expect_failure,check_slvt on a missing file,python3 scripts/check_slvt.py tests/cases/no_such_file.def)
+	$(call expect_failure,check_floorplan on bad settings,$(call check_floorplan,$(PIPE_BUILD)/5_stitch.odb,tests/cases/floorplan_settings_bad.txt))
+	$(call expect_failure,check_floorplan on an unparsed setting,$(call check_floorplan,$(PIPE_BUILD)/5_stitch.odb,tests/cases/floorplan_settings_unparsed.txt))
+	$(call expect_failure,check_floorplan on a missing database,$(call check_floorplan,$(PIPE_BUILD)/no_such_stage.odb,$(PIPE_BUILD)/2_floorplan.settings))
+	$(call expect_failure,flow check on a constraint that matches nothing,$(call flow_check,CHECK_SDC=tests/cases/check_unmatched.sdc))
+	$(call expect_failure,flow check on an unconstrained endpoint,$(call flow_check,CHECK_SDC=tests/cases/check_unconstrained.sdc))
+	$(call expect_failure,flow check on overlapping macros,$(call flow_check,CHECK_EDIT=tests/cases/check_macro_overlap.tcl))
+	$(call expect_failure,flow check on an open supply pin,$(call flow_check,CHECK_EDIT=tests/cases/check_supply_open.tcl))
+	@echo "selftest: every bad input was caught"
+
+clean-pipe:
+	rm -rf $(PIPE_BUILD)/[0-9]_* $(PIPE_BUILD)/stamps $(PIPE_BUILD)/logs $(PIPE_BUILD)/reports $(PIPE_BUILD)/*.pass
+
+# Top level
+CI_TARGETS := ci-pipe equiv-pipe pipe-early-def check-selftest
+-include flow/top/top.mk
+
+ci: $(CI_TARGETS)
