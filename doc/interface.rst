@@ -111,7 +111,8 @@ offset         register      access  reset  fields
 =============  ============  ======  =====  ============================================
 0x00           CONTROL       RW      0      0 ``ENABLE``
 0x01           BSID          RW      0      11:0 ``BASE``, 16 ``RANGE_ENABLE``
-0x08 to 0x0F   STAGE0 to 7   RW      none   staging row bits ``32k+31:32k`` for STAGEk
+0x08 to 0x0F   STAGE0 to 7   RW      none   staging row bits ``32k+31:32k`` for STAGEk,
+                                            undefined until written
 0x10           COMMIT        WO      n/a    7:0 ``ROW``, 10:8 ``TABLE``
 =============  ============  ======  =====  ============================================
 
@@ -198,8 +199,8 @@ out_stack    out    240    result labels, or read data in bits 31:0 of a
 
 ``in_valid`` and ``in_cfg`` are never both 1. An operation is coded on
 ``in_data`` as below, and comes out 12 cycles later with ``out_cfg`` set and
-``out_valid`` clear. On an idle slot both flags are 0 and the other outputs
-are undefined.
+``out_valid`` clear. A completion defines only ``out_stack[31:0]``, and on an
+idle slot both flags are 0. All other outputs are then undefined.
 
 =======  ===========  ===================================================
 bits     field        meaning

@@ -180,16 +180,18 @@ cycle  level    work
 =====  =======  ==================================================
 1      spine    west pin register
 2      spine    descriptor retiming, idle slots may take a configuration operation
-3      pipe     input register, enable check
-4      pipe     set hash, address of keys and policy rows
-5      pipe     key compare, hit way selects its policy row
+3      pipe     input register, enable check, set hash and list selector
+4      pipe     address of keys and policy rows from the registered set
+5      pipe     key compare, hit way selects its policy row, weight sums
 6      pipe     path and list choice, list address
 7      pipe     labels and count registered, list overflow check
 8      pipe     stage 1: compare labels with the local range
 9      pipe     stage 1: first hit, nested-list address, splice masks
 10     pipe     stage 1: merge of the nested list into the stack
-11-13  pipe     stage 2, as stage 1
-14     pipe     result check, pipe output register
+11-12  pipe     stage 2, as stage 1, and the result check's compare of the
+                labels that stage 2 keeps
+13     pipe     stage 2 merge, result check of the spliced labels, status
+14     pipe     pipe output register
 15     spine    result retiming
 16     spine    east pin register
 =====  =======  ==================================================

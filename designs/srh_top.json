@@ -1,0 +1,44 @@
+{
+  "top": "srh_top",
+  "files": [
+    "rtl/srh_clock_gate.v",
+    "rtl/srh_sync.v",
+    "rtl/srh_reset_sync.v",
+    "rtl/srh_sram_256x64.v",
+    "rtl/srh_sram_256x128.v",
+    "rtl/srh_policy_match.v",
+    "rtl/srh_path_select.v",
+    "rtl/srh_list_fetch.v",
+    "rtl/srh_bsid_stage.v",
+    "rtl/srh_result_check.v",
+    "rtl/srh_pipe_config.v",
+    "rtl/srh_pipe.v",
+    "rtl/srh_spine_lane.v",
+    "rtl/srh_reg_port.v",
+    "rtl/srh_broadcaster.v",
+    "rtl/srh_reset_tree.v",
+    "rtl/srh_top.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "clk_reg", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "rst_reg_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "srh_tb",
+    "files": ["tb/srh_model_pkg.sv", "tb/srh_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "tb/srh_model_pkg.sv",
+  "macros": ["fakeram_256x64", "fakeram_256x128", "srh_pipe"],
+  "platform": "asap7",
+  "flow": {"config": "Makefile", "sdc": ["constraints/srh_top.func.sdc", "constraints/srh_top.shift.sdc"]},
+  "goal": {"figure": "bench_descriptors_per_ns", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

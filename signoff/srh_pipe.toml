@@ -1,0 +1,43 @@
+include = "signoff/srh_pipe.limits.toml"
+design = "designs/srh_pipe.json"
+
+[files]
+synth = "build/srh_pipe/1_synth.v"
+def = "build/srh_pipe/final.def"
+gds = "build/srh_pipe/final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/srh_pipe.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/srh_pipe.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops and chains are inserted after synthesis"
+
+# Partition port budget: half the period on each side of the boundary
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+against = "mean"
+
+# Scan ports in shift mode
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
