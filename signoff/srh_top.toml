@@ -32,3 +32,25 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and chains are inserted after synthesis"
+
+# Scan ports: a short budget in mission mode, where they carry nothing
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+
+# Scan ports in shift mode
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# Every port: the drive and load of the neighbours, and in shift mode the mission budgets
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.40]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2

@@ -1,0 +1,115 @@
+# Top global route
+
+source [file join [file dirname [info script]] setup.tcl]
+
+open_top_stage 6_detail_place
+read_sdc $::env(SDC_FUNC)
+set_top_wires
+
+# Route once and report congestion
+set_global_routing_layer_adjustment $route_layers $route_adjustment
+set guides $build_dir/7_global_route.guide
+set congestion $build_dir/reports/7_global_route.congestion.rpt
+global_route -guide_file $guides -congestion_report_file $congestion -allow_congestion -verbose
+
+# Count the routes that cross the spine's east end
+# The cut stands where the spine meets the east strip. A guide that spans it on a horizontal layer
+# within the spine's height marks a net there; guides are wider than wires, so the count per layer is an upper bound.
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set die_width [um [[$block getDieArea] xMax]]
+set cut_x [dbu [expr {$die_width - [floorplan_value strip_width]}]]
+set spine_low [dbu [floorplan_value pipe_height]]
+set spine_high [dbu [floorplan_value north_y]]
+set demand {}
+set crossing {}
+set file [open $guides]
+set net ""
+while {[gets $file line] >= 0} {
+    set words [split [string trim $line]]
+    if {[llength $words] == 1 && $line ni {( )}} {
+        set net [string trim $line]
+        continue
+    }
+    if {[llength $words] != 5} continue
+    lassign $words x1 y1 x2 y2 layer
+    if {$x1 < $cut_x && $x2 > $cut_x && $y2 > $spine_low && $y1 < $spine_high} {
+        dict set demand $layer $net 1
+        dict set crossing $net 1
+    }
+}
+close $file
+set report [open $build_dir/reports/7_global_route.east_end.rpt w]
+puts $report [format "%-6s %8s %8s %8s %7s" layer tracks usable routes use%]
+set total_routes 0
+set total_usable 0
+foreach layer {M2 M4 M6} {
+    set grid [$block findTrackGrid [$tech findLayer $layer]]
+    set tracks 0
+    foreach y [$grid getGridY] {
+        if {$y > $spine_low && $y < $spine_high} { incr tracks }
+    }
+    set usable [expr {int($tracks * (1.0 - $route_adjustment))}]
+    set routes [expr {[dict exists $demand $layer] ? [dict size [dict get $demand $layer]] : 0}]
+    incr total_routes $routes
+    incr total_usable $usable
+    set line [format "%-6s %8d %8d %8d %6.1f%%" $layer $tracks $usable $routes [expr {100.0 * $routes / max($usable, 1)}]]
+    puts $report $line
+    puts "flow: east end $line"
+}
+set line [format "%-6s %8s %8d %8d %6.1f%%" all "" $total_usable $total_routes [expr {100.0 * $total_routes / $total_usable}]]
+puts $report $line
+puts "flow: east end $line"
+puts $report "nets crossing the cut: [dict size $crossing]"
+puts "flow: [dict size $crossing] nets cross the spine's east end"
+close $report
+
+# Sum the router's overflow by area and direction
+# Each entry of the congestion report is one gcell and direction, with its overflow in tracks.
+set strip [floorplan_value strip_width]
+set low_um [um $spine_low]
+set high_um [um $spine_high]
+proc area_of {x1 y1 x2 y2} {
+    global die_width strip low_um high_um
+    if {$x2 > $die_width - $strip} { return east_strip }
+    if {$x1 < $strip} { return west_strip }
+    if {$y2 > $low_um && $y1 < $high_um} { return spine }
+    return rows
+}
+set overflow {}
+foreach area {west_strip spine east_strip rows} {
+    foreach direction {Horizontal Vertical} {
+        dict set overflow $area $direction 0
+    }
+}
+set hottest {}
+set file [open $congestion]
+while {[gets $file line] >= 0} {
+    if {[regexp {violation type: (\w+) congestion} $line -> direction]} continue
+    if {[regexp {congestion:(\d+)} $line -> tracks]} continue
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+        set area [area_of $x1 $y1 $x2 $y2]
+        dict set overflow $area $direction [expr {[dict get $overflow $area $direction] + $tracks}]
+        lappend hottest [list $tracks $x1 $y1 $direction]
+    }
+}
+close $file
+set report [open $build_dir/reports/7_global_route.overflow.rpt w]
+puts $report [format "%-11s %10s %10s" area horizontal vertical]
+dict for {area counts} $overflow {
+    set line [format "%-11s %10d %10d" $area [dict get $counts Horizontal] [dict get $counts Vertical]]
+    puts $report $line
+    puts "flow: overflow $line"
+}
+foreach entry [lrange [lsort -integer -decreasing -index 0 $hottest] 0 4] {
+    set line [format "hot gcell at %.1f %.1f um, %d tracks over, %s" {*}[lrange $entry 1 2] [lindex $entry 0] [lindex $entry 3]]
+    puts $report $line
+    puts "flow: $line"
+}
+close $report
+
+# Report timing on the routes' parasitics
+estimate_parasitics -global_routing
+report_top_timing 7_global_route
+
+save_stage 7_global_route

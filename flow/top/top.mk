@@ -1,0 +1,138 @@
+# Top flow
+
+TOP_SYNTH_BUILD := build/srh_top
+TOP_OUTLINE ?= base
+TOP_THREADS ?= $(THREADS)
+
+# Each outline is laid out in a folder of its own from the same netlist
+TOP_BUILD := $(TOP_SYNTH_BUILD)$(if $(filter reduced,$(TOP_OUTLINE)),/reduced)
+
+TOP_RTL := rtl/srh_top.v rtl/srh_spine_lane.v rtl/srh_reg_port.v rtl/srh_broadcaster.v \
+	rtl/srh_reset_tree.v rtl/srh_sync.v rtl/srh_reset_sync.v rtl/srh_clock_gate.v
+TOP_SDC_FUNC := constraints/srh_top.func.sdc
+TOP_SDC_SHIFT := constraints/srh_top.shift.sdc
+
+# Partition views
+# The top reads a copy taken whenever their content changes. They are no prerequisite, so that no top
+# target ever starts the partition's flow or reads a view while it is being written.
+TOP_PIPE_VIEWS ?= build/srh_pipe/views
+PIPE_LEF ?= $(TOP_PIPE_VIEWS)/srh_pipe.lef
+PIPE_LIB ?= $(TOP_PIPE_VIEWS)/srh_pipe_SS.lib
+TOP_VIEWS := $(TOP_SYNTH_BUILD)/views/$(TOP_OUTLINE)
+TOP_VIEWS_STAMP := $(TOP_VIEWS)/views.sum
+TOP_LEF := $(TOP_VIEWS)/srh_pipe.lef
+TOP_LIB := $(TOP_VIEWS)/srh_pipe_SS.lib
+
+$(TOP_VIEWS_STAMP): FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(PIPE_LEF) $(PIPE_LIB) > $@.new || { rm -f $@.new; echo "top: partition views missing"; exit 1; }
+	@if cmp -s $@.new $@; then rm -f $@.new; else cp $(PIPE_LEF) $(TOP_LEF) && cp $(PIPE_LIB) $(TOP_LIB) && \
+		mv -f $@.new $@ && echo "top: took new partition views from $(dir $(PIPE_LEF))"; fi
+
+TOP_NETLIST ?= $(TOP_SYNTH_BUILD)/1_synth.v
+
+TOP_ENV = BUILD_DIR=$(TOP_BUILD) DESIGN=srh_top OUTLINE=$(TOP_OUTLINE) THREADS=$(TOP_THREADS) \
+	PIPE_LEF=$(TOP_LEF) PIPE_LIB=$(TOP_LIB) TOP_NETLIST=$(TOP_NETLIST) \
+	SDC_FUNC=$(TOP_SDC_FUNC) SDC_SHIFT=$(TOP_SDC_SHIFT)
+TOP_PNR = env $(TOP_ENV) $(PNR)
+
+.PHONY: top-synth top-floorplan top-place top-route top-pictures top-checks top-check-cases top-check-outlines \
+	top-early-netlist
+
+# Synthesis
+$(TOP_SYNTH_BUILD)/1_synth.v: $(TOP_RTL) $(TOP_SDC_FUNC) tools/synth_top.tcl $(TOP_VIEWS_STAMP)
+	@mkdir -p $(TOP_SYNTH_BUILD)/reports
+	env SYNTH_TOP=srh_top SYNTH_NETLIST=$@ SYNTH_REPORTS=$(TOP_SYNTH_BUILD)/reports THREADS=$(TOP_THREADS) \
+		PIPE_LIB=$(TOP_LIB) SYNTH_RTL="$(TOP_RTL)" SYNTH_SDC=$(TOP_SDC_FUNC) \
+		$(SYNTH) tools/synth_top.tcl > $(TOP_SYNTH_BUILD)/1_synth.log 2>&1 || (tail -20 $(TOP_SYNTH_BUILD)/1_synth.log; exit 1)
+	@grep -E "FLOW-040|^cells|^area" $(TOP_SYNTH_BUILD)/1_synth.log
+
+top-synth: $(TOP_SYNTH_BUILD)/1_synth.v
+
+# Netlist for the early sign-off run
+top-early-netlist: $(TOP_SYNTH_BUILD)/1_synth.v
+	@echo "top: signoff run signoff/srh_top.toml --early $(TOP_SYNTH_BUILD)/1_synth.v"
+
+# Layout stages
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_NETLIST) $(TOP_VIEWS_STAMP) $(TOP_SDC_FUNC) flow/top/setup.tcl flow/top/floorplan.tcl flow/common.tcl
+	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
+	$(TOP_PNR) -log $(TOP_BUILD)/logs/2_floorplan.log flow/top/floorplan.tcl
+
+$(TOP_BUILD)/3_pins.odb: $(TOP_BUILD)/2_floorplan.odb flow/top/pins.tcl flow/top/lanes.tcl
+	$(TOP_PNR) -log $(TOP_BUILD)/logs/3_pins.log flow/top/pins.tcl
+
+$(TOP_BUILD)/4_pdn.odb: $(TOP_BUILD)/3_pins.odb flow/top/pdn.tcl
+	$(TOP_PNR) -log $(TOP_BUILD)/logs/4_pdn.log flow/top/pdn.tcl
+
+$(TOP_BUILD)/4_scan.odb: $(TOP_BUILD)/4_pdn.odb flow/top/scan.tcl flow/scan.tcl
+	$(TOP_PNR) -log $(TOP_BUILD)/logs/4_scan.log flow/top/scan.tcl
+
+$(TOP_BUILD)/5_global_place.odb: $(TOP_BUILD)/4_scan.odb flow/top/global_place.tcl flow/top/lanes.tcl flow/top/landing.tcl
+	$(TOP_PNR) -log $(TOP_BUILD)/logs/5_global_place.log flow/top/global_place.tcl
+
+$(TOP_BUILD)/5_stitch.odb: $(TOP_BUILD)/5_global_place.odb flow/top/stitch.tcl flow/scan.tcl
+	$(TOP_PNR) -log $(TOP_BUILD)/logs/5_stitch.log flow/top/stitch.tcl
+
+$(TOP_BUILD)/6_detail_place.odb: $(TOP_BUILD)/5_stitch.odb flow/top/detail_place.tcl
+	$(TOP_PNR) -log $(TOP_BUILD)/logs/6_detail_place.log flow/top/detail_place.tcl
+
+$(TOP_BUILD)/7_global_route.odb: $(TOP_BUILD)/6_detail_place.odb flow/top/global_route.tcl
+	$(TOP_PNR) -log $(TOP_BUILD)/logs/7_global_route.log flow/top/global_route.tcl
+
+top-floorplan: $(TOP_BUILD)/4_pdn.odb
+top-place: $(TOP_BUILD)/6_detail_place.odb
+top-route: $(TOP_BUILD)/7_global_route.odb
+
+# Pictures of the floorplan, the placement and the routes' congestion, drawn from each stage's DEF
+# The placement shows cell density over the die and the cells themselves at the east end.
+TOP_PICTURE = env QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) PIPE_LEF=$(TOP_LEF) \
+	PICTURE_DEF=$(2) PICTURE_VIEW=$(3) PICTURE_FILE=$(1) \
+	openroad -no_splash -no_init -exit flow/top/picture.tcl > $(TOP_BUILD)/logs/$(notdir $(1:.png=.picture.log)) 2>&1 && test -s $(1)
+
+$(TOP_BUILD)/4_pdn.png: $(TOP_BUILD)/4_pdn.odb flow/top/picture.tcl
+	$(call TOP_PICTURE,$@,$(TOP_BUILD)/4_pdn.def,floorplan)
+
+$(TOP_BUILD)/6_detail_place.png: $(TOP_BUILD)/6_detail_place.odb flow/top/picture.tcl
+	$(call TOP_PICTURE,$@,$(TOP_BUILD)/6_detail_place.def,density)
+
+$(TOP_BUILD)/6_detail_place_east.png: $(TOP_BUILD)/6_detail_place.odb flow/top/picture.tcl
+	$(call TOP_PICTURE,$@,$(TOP_BUILD)/6_detail_place.def,east)
+
+$(TOP_BUILD)/7_global_route.png: $(TOP_BUILD)/7_global_route.odb flow/top/picture.tcl
+	$(call TOP_PICTURE,$@,$(TOP_BUILD)/6_detail_place.def,congestion)
+
+top-pictures: $(TOP_BUILD)/4_pdn.png $(TOP_BUILD)/6_detail_place.png $(TOP_BUILD)/6_detail_place_east.png \
+	$(TOP_BUILD)/7_global_route.png
+
+# Floorplan and pin checks on the placed top
+TOP_CHECK_DB ?= $(TOP_BUILD)/6_detail_place.odb
+
+top-checks: $(TOP_CHECK_DB)
+	env CHECK_DB=$(TOP_CHECK_DB) CHECK_SETTINGS=flow/top/setup.tcl $(PNR) scripts/check_top_floorplan.tcl
+	env CHECK_DB=$(TOP_CHECK_DB) CHECK_OUTLINE=$(TOP_OUTLINE) $(PNR) scripts/check_pins.tcl
+
+# Each check must fail on its bad case
+top-check-cases: $(TOP_CHECK_DB)
+	@if env CHECK_DB=$(TOP_CHECK_DB) CHECK_SETTINGS=flow/top/setup.tcl CHECK_EDIT=tests/cases/top_floorplan_bad.tcl \
+		$(PNR) scripts/check_top_floorplan.tcl; then echo "top: check_top_floorplan missed its bad case"; exit 1; \
+		else echo "top: check_top_floorplan caught its bad case"; fi
+	@if env CHECK_DB=$(TOP_CHECK_DB) CHECK_SETTINGS=flow/top/setup.tcl CHECK_EDIT=tests/cases/top_scan_bad.tcl \
+		$(PNR) scripts/check_top_floorplan.tcl; then echo "top: check_top_floorplan missed a broken chain"; exit 1; \
+		else echo "top: check_top_floorplan caught a broken chain"; fi
+	@if env CHECK_DB=$(TOP_CHECK_DB) CHECK_OUTLINE=$(TOP_OUTLINE) CHECK_EDIT=tests/cases/top_pins_bad.tcl \
+		$(PNR) scripts/check_pins.tcl; then echo "top: check_pins missed its bad case"; exit 1; \
+		else echo "top: check_pins caught its bad case"; fi
+
+# Pins of the reduced outline against the base one
+# West, south and east pins must stand where they stood in the base outline, and north pins in its order.
+TOP_PIN_TABLE := $(TOP_SYNTH_BUILD)/reports/3_pins.table
+
+top-check-outlines: $(TOP_SYNTH_BUILD)/3_pins.odb $(TOP_SYNTH_BUILD)/reduced/3_pins.odb
+	env CHECK_DB=$(TOP_SYNTH_BUILD)/3_pins.odb CHECK_OUTLINE=base CHECK_TABLE=$(TOP_PIN_TABLE) \
+		$(PNR) scripts/check_pins.tcl
+	env CHECK_DB=$(TOP_SYNTH_BUILD)/reduced/3_pins.odb CHECK_OUTLINE=reduced CHECK_REFERENCE=$(TOP_PIN_TABLE) \
+		$(PNR) scripts/check_pins.tcl
+	@if env CHECK_DB=$(TOP_SYNTH_BUILD)/reduced/3_pins.odb CHECK_OUTLINE=reduced CHECK_REFERENCE=$(TOP_PIN_TABLE) \
+		CHECK_EDIT=tests/cases/top_pins_bad.tcl $(PNR) scripts/check_pins.tcl; then \
+		echo "top: check_pins missed moved pins in the reduced outline"; exit 1; \
+		else echo "top: check_pins caught moved pins in the reduced outline"; fi
