@@ -44,7 +44,14 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=directed",
+      "+test=config_race",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=reset_both"
     ],
     "instance": "dut.u_pipe0"
   },

@@ -21,24 +21,72 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "clk_reg", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk_core",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "clk_reg",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_reg_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_reg_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "srh_tb",
-    "files": ["tb/srh_model_pkg.sv", "tb/srh_tb.sv"],
+    "files": [
+      "tb/srh_model_pkg.sv",
+      "tb/srh_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=directed",
+      "+test=config_race",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=reset_both"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "tb/srh_model_pkg.sv",
-  "macros": ["fakeram_256x64", "fakeram_256x128", "srh_pipe"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128",
+    "srh_pipe"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/srh_top.func.sdc", "constraints/srh_top.shift.sdc"]},
-  "goal": {"figure": "bench_descriptors_per_ns", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/srh_top.func.sdc",
+      "constraints/srh_top.shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_descriptors_per_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

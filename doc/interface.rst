@@ -113,7 +113,7 @@ offset         register      access  reset  fields
 0x01           BSID          RW      0      11:0 ``BASE``, 16 ``RANGE_ENABLE``
 0x08 to 0x0F   STAGE0 to 7   RW      none   staging row bits ``32k+31:32k`` for STAGEk,
                                             undefined until written
-0x10           COMMIT        WO      n/a    7:0 ``ROW``, 10:8 ``TABLE``
+0x10           COMMIT        WO      n/a    7:0 ``ROW``, 10:8 ``TABLE``, reads 0
 =============  ============  ======  =====  ============================================
 
 Pipe registers are cleared by ``rst_core_n`` (except the staging register,

@@ -60,6 +60,8 @@ found before a nesting drop.
 Policy match
 ~~~~~~~~~~~~
 
+Reserved bits of every table row are written 0 and ignored.
+
 The policy table has 512 entries in two ways of 256 sets. The set is an 8-bit
 fold of color and endpoint::
 
@@ -304,6 +306,15 @@ event                     effect
 both low together         both domains reset as above. Release order is free.
 ========================  ==========================================================
 
+While the register half sees the core in reset it accepts no request at all,
+the spine's own registers included. A request whose completion had already
+crossed to ``clk_reg`` before the register half saw the reset is acknowledged
+normally, even while ``rst_core_n`` is still low, and the reset then undoes its
+effect on the pipes' registers. A commit in flight when ``rst_core_n`` falls may
+have written some of its macros and not others (the two nested-list macros are
+written three cycles apart), so software writes again every row that it was
+writing at a core reset.
+
 ``STATUS.CORE_RESET`` is set whenever the register half sees the core in reset,
 so after power-up it reads 1 if ``rst_reg_n`` was released before
 ``rst_core_n``, and 0 if both were released together. A request that the core
@@ -387,15 +398,28 @@ the spine moves down by one partition's loss, and the die loses two.
 =====================  =============================  =============================
 item                   base outline                   reduced outline
 =====================  =============================  =============================
-partition              185 x 131 um, 52% (estimate)   185 x 122 um, 56% (estimate)
-spine height           100 um                         100 um
-edge strips            24 um each                     24 um each
-channels               10 um, no logic                10 um, no logic
-die                    818 x 362 um (estimate)        818 x 344 um (estimate)
+partition              185.22 x 125.28 um, 52.3%      185.22 x 116.28 um, 56%
+                       (``pipe-place-01``)            (floorplan only, estimate)
+spine height           99.9 um                        99.9 um
+edge strips            24.19 um each                  24.19 um each
+channels               10.26 um, no logic             10.26 um, no logic
+die                    819.50 x 350.46 um             819.50 x 332.46 um
+                       (``top-place-01``)             (floorplan only, estimate)
 =====================  =============================  =============================
 
-The estimates assume 23,000 cells of about 2,800 um2 and 9,831 um2 of macros
-in each partition. The measured outlines replace them as runs give them.
+The plan first assumed 23,000 cells a partition. Synthesis gave 10,481 cells and
+9,831 um2 of macros (``pipe-synth-01``), so the partition is smaller than the
+first estimate of 185 x 131 um and the die shorter than 362 um. The partition's
+width is set by its macro row and the two logic channels, and its height by the
+area of the logic band at the utilization target. Columns and strips stand on a
+0.432 um grid (the site width and the M5 pitch), which makes the channels 10.26
+um wide.
+
+The strip width follows from the result bits whose east pins lie beyond the
+spine. At the spine's south-east corner 817 of them turn along the strip. M3,
+M5 and M7 give 64.2 vertical tracks a micron, 56.8 after the M7 straps' via
+stacks and 42.6 after the router's 25% reduction. At 80% fill the 817 bits need
+24.0 um.
 
 Timing budgets
 ~~~~~~~~~~~~~~

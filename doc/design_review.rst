@@ -1,0 +1,115 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases
+through it. Each case below failed on the plan as first written, or was
+reported and shown not to fail. The table gives the fix now in the
+specification and the test or run that covers it. Bench runs are named by
+their plusargs (``test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 38 30 18
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - test or run
+   * - R1
+     - serious
+     - A single ``BSID`` register read by stage 1, stage 2 and the result
+       check. A write that lands while a descriptor is between them gives it a
+       false nesting drop, or a wrong nested row with status push.
+     - Three copies of ``BSID``, each written as the operation passes its
+       unit. Compare and offset in a unit use the same copy.
+     - bench ``test=config_race``: a ``BSID`` write with descriptors directly
+       ahead and behind and one in each of cycles 8 to 14.
+   * - R2
+     - serious
+     - A broadcast waits on a pipe at full rate, then ``rst_reg_n`` alone, then
+       a read. The core half still holds the write, takes the read's address,
+       and acknowledges the read with the broadcast's completion.
+     - ``rst_reg_n`` reaches the core half through a synchronizer and clears
+       it. The core half copies the operation on accept, cancels operations
+       not yet in a slot, and its completion carries the request's phase bit.
+     - bench ``test=reset_reg``: ``rst_reg_n`` in each handshake phase with a
+       broadcast pending on a pipe at full rate.
+   * - R3
+     - serious
+     - A descriptor in the first accepted cycle after power-up reads random
+       table contents and leaves as a random push.
+     - Each pipe has ``CONTROL.ENABLE``, reset to 0. A disabled pipe returns
+       no policy.
+     - bench ``test=reset_core``: first accepted cycle expects no policy.
+       Four-state run ``make xcheck``.
+   * - R4
+     - serious
+     - An 80 um spine offers about 1,750 usable M4 and M6 tracks at its east
+       end against 2,168 result bits.
+     - Spine height 100 um, derived from the track count in the
+       specification, section Spine height. The spine grid keeps M4 and M6
+       free.
+     - Global route of the top with its overflow at the spine's east end.
+   * - R5
+     - moderate
+     - With a registered reset, ``stack_valid`` stays 1 for two edges after
+       ``rst_core_n`` falls, and holds if the clock stops. ``reg_ack`` alike.
+     - Both outputs are gated by their domain's reset synchronizer output,
+       which asserts asynchronously.
+     - bench ``test=reset_core`` and ``test=reset_reg``, each with the clock
+       running and stopped.
+   * - R6
+     - moderate
+     - A list of count 13 left as a push of 13. A nested count of 7 read past
+       the row. A splice at position 11 with nested count 0 fed position 11
+       from a missing label, and stale labels past the count could be spliced.
+     - Count over 12 and nested count 7 are overflow drops. Compares are
+       masked to positions below the count, and positions at and above the new
+       count are 0.
+     - bench ``test=directed`` with the cases in tests/cases/.
+   * - R7
+     - moderate
+     - A first synthesis far over the planned size could have led to one
+       binding-SID stage and 56 SRAMs after the floorplan was fixed.
+     - ``BSID_STAGES`` stays 2. The first synthesis counts both values and
+       the planned size is corrected if needed.
+     - Synthesis of ``srh_pipe`` at both values, recorded in runs/.
+   * - R8
+     - moderate
+     - One registered reset for the whole die spans about 550 um, over the
+       350 um hop limit.
+     - A pipelined reset tree of three levels, equal in depth to every leaf.
+       Its depth counts in the minimum reset length.
+     - bench ``test=reset_core``: the first accepted cycle is the same on all
+       eight pipes. Sign-off timing of the tree.
+   * - R9
+     - none
+     - Reported: balancing the east pin registers to the partitions' insertion
+       delay leaves too little of the 400 ps output budget.
+     - Not accepted. Port budgets count from the mean clock arrival at the
+       port registers, so insertion delay is not charged against them.
+     - Sign-off port skew and output budgets at every corner.
+   * - S1
+     - serious
+     - ``rst_reg_n`` falls just before a ``clk_core`` edge while a table write
+       waits for an idle slot. An asynchronous clear of the core half lands
+       inside the setup window of its control flops, and a slot can enter the
+       pipe marked as an operation with mixed fields.
+     - The core half is cleared synchronously, from a two-flop synchronizer of
+       ``rst_reg_n`` in ``clk_core``. No flop of a running domain is cleared
+       asynchronously by the other domain's reset.
+     - bench ``test=reset_reg``: the fall swept across the core clock's phase,
+       the row read back exactly old or exactly new. Sign-off crossings.
+   * - S2
+     - serious
+     - A write of ``ENABLE`` = 1 waits for an idle slot when ``rst_core_n``
+       alone is asserted. The register half keeps its request level, and the
+       core half executes it after the reset, so the pipe runs with
+       ``BSID`` at its reset value.
+     - ``rst_core_n`` reaches the register half through a synchronizer. The
+       register half withdraws the request, accepts no new one during the
+       reset, and acknowledges the withdrawn one afterwards with read data 0
+       and ``STATUS.CORE_RESET`` set. The core half accepts a request only
+       after seeing the request level at 0.
+     - bench ``test=reset_core``: the write of ``ENABLE`` waiting for a slot at the core reset, and the variant whose completion had not yet crossed.
