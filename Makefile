@@ -1,6 +1,7 @@
 # Portlaw-SRH build
 
 include tools/tools.mk
+include tools/sim.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -100,6 +101,46 @@ $(PIPE_BUILD)/reports/6_func_summary.rpt: $(PIPE_BUILD)/stamps/report.sum
 	$(call run_stage,report,report_func,REPORT_MODE=func)
 	$(call run_stage,report,report_shift,REPORT_MODE=shift)
 
+# Clock tree and repair at both corners
+$(eval $(call stamp,cts,$(PIPE_BUILD)/6_placed.odb flow/common.tcl flow/pipe/cts.tcl $(PIPE_FUNC_SDC),cts))
+$(PIPE_BUILD)/7_cts.odb: $(PIPE_BUILD)/stamps/cts.sum
+	$(call run_stage,cts,cts)
+
+# Global routing and repair
+$(eval $(call stamp,grt,$(PIPE_BUILD)/7_cts.odb flow/common.tcl flow/pipe/grt.tcl $(PIPE_FUNC_SDC),grt))
+$(PIPE_BUILD)/8_grt.odb: $(PIPE_BUILD)/stamps/grt.sum
+	$(call run_stage,grt,grt)
+
+# Detailed routing and repair on extracted wires
+$(eval $(call stamp,route,$(PIPE_BUILD)/8_grt.odb flow/common.tcl flow/pipe/route.tcl $(PIPE_FUNC_SDC),route))
+$(PIPE_BUILD)/9_route.odb: $(PIPE_BUILD)/stamps/route.sum
+	$(call run_stage,route,route)
+
+# Fill and the final database, DEF and netlist
+$(eval $(call stamp,final,$(PIPE_BUILD)/9_route.odb flow/common.tcl flow/pipe/final.tcl,final))
+$(PIPE_BUILD)/final.odb $(PIPE_BUILD)/final.def $(PIPE_BUILD)/final.v &: $(PIPE_BUILD)/stamps/final.sum
+	$(call run_stage,final,final)
+
+# GDS, streamed with the platform's layer map; the SRAMs stay black boxes
+$(PIPE_BUILD)/final.gds: $(PIPE_BUILD)/final.def flow/pipe/gds.py
+	@echo "flow: srh_pipe gds"
+	@DESIGN=srh_pipe /usr/bin/time -f 'flow: gds took %e s, peak %M kB' -o $(PIPE_BUILD)/logs/gds.time \
+	    python3 flow/pipe/gds.py $< $@.tmp > $(PIPE_BUILD)/logs/gds.log 2>&1 || { tail -20 $(PIPE_BUILD)/logs/gds.log; exit 1; }
+	@mv -f $@.tmp $@
+	@grep '^gds:' $(PIPE_BUILD)/logs/gds.log
+	@cat $(PIPE_BUILD)/logs/gds.time
+
+# Abstract and timing views, one session each
+PIPE_VIEWS := $(PIPE_BUILD)/views/srh_pipe.lef $(foreach corner,SS TT FF,$(PIPE_BUILD)/views/srh_pipe_$(corner).lib)
+$(PIPE_BUILD)/views/srh_pipe.lef: $(PIPE_BUILD)/final.odb flow/common.tcl flow/pipe/views.tcl
+	$(call run_stage,views,views_lef,VIEW=lef)
+$(PIPE_BUILD)/views/srh_pipe_SS.lib: $(PIPE_BUILD)/final.odb flow/common.tcl flow/pipe/views.tcl $(PIPE_FUNC_SDC)
+	$(call run_stage,views,views_SS,VIEW=slow)
+$(PIPE_BUILD)/views/srh_pipe_TT.lib: $(PIPE_BUILD)/final.odb flow/common.tcl flow/pipe/views.tcl $(PIPE_FUNC_SDC)
+	$(call run_stage,views,views_TT,VIEW=typical)
+$(PIPE_BUILD)/views/srh_pipe_FF.lib: $(PIPE_BUILD)/final.odb flow/common.tcl flow/pipe/views.tcl $(PIPE_FUNC_SDC)
+	$(call run_stage,views,views_FF,VIEW=fast)
+
 # Flow checks on the stitched design
 $(eval $(call stamp,check,$(PIPE_BUILD)/5_stitch.odb flow/common.tcl flow/checks.tcl flow/pipe/check.tcl $(PIPE_FUNC_SDC) $(PIPE_SHIFT_SDC),check))
 $(PIPE_BUILD)/checks.pass: $(PIPE_BUILD)/stamps/check.sum
@@ -109,7 +150,7 @@ $(PIPE_BUILD)/checks.pass: $(PIPE_BUILD)/stamps/check.sum
 
 # Netlist of the stitched design
 $(eval $(call stamp,netlist,$(PIPE_BUILD)/5_stitch.odb flow/common.tcl flow/pipe/netlist.tcl,netlist))
-$(PIPE_BUILD)/5_stitch.v $(PIPE_BUILD)/5_stitch.def: $(PIPE_BUILD)/stamps/netlist.sum
+$(PIPE_BUILD)/5_stitch.v $(PIPE_BUILD)/5_stitch.def &: $(PIPE_BUILD)/stamps/netlist.sum
 	$(call run_stage,netlist,netlist)
 
 # Floorplan and scan check
@@ -135,15 +176,28 @@ $(PIPE_BUILD)/equiv.pass: $(PIPE_BUILD)/5_stitch.v $(PIPE_RTL) $(EQUIV_SCRIPT)
 	    bash $(EQUIV_SCRIPT) srh_pipe $(CURDIR)/$(PIPE_BUILD)/equiv $(CURDIR)/$< $(PIPE_RTL)
 	@touch $@
 
+# Equivalence of the routed netlist with the RTL
+$(PIPE_BUILD)/equiv_final.pass: $(PIPE_BUILD)/final.v $(PIPE_RTL) $(EQUIV_SCRIPT)
+	@EQUIV="$(EQUIV)" SYNTH="$(SYNTH)" THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) STAGES=$(PIPE_BUILD)/synth_stages \
+	    bash $(EQUIV_SCRIPT) srh_pipe $(CURDIR)/$(PIPE_BUILD)/equiv_final $(CURDIR)/$< $(PIPE_RTL)
+	@touch $@
+
 # Targets
-.PHONY: pipe pipe-synth pipe-synth-bsid1 pipe-floorplan pipe-place pipe-early-def pipe-early equiv-pipe ci-pipe \
+.PHONY: pipe pipe-synth pipe-synth-bsid1 pipe-floorplan pipe-place pipe-cts pipe-grt pipe-route pipe-final pipe-gds pipe-views \
+        pipe-signoff-layout pipe-signoff-decks pipe-early-def pipe-early equiv-pipe equiv-pipe-final ci-pipe \
         check-pipe check-selftest ci clean-pipe
 
-pipe: $(PIPE_BUILD)/reports/6_func_summary.rpt
+pipe: $(PIPE_BUILD)/reports/6_func_summary.rpt $(PIPE_BUILD)/final.gds $(PIPE_VIEWS)
 pipe-synth: $(PIPE_BUILD)/1_synth.v
 pipe-synth-bsid1: $(PIPE_BUILD)/bsid1/1_synth.v
 pipe-floorplan: $(PIPE_BUILD)/2_floorplan.odb
 pipe-place: $(PIPE_BUILD)/6_placed.odb
+pipe-cts: $(PIPE_BUILD)/7_cts.odb
+pipe-grt: $(PIPE_BUILD)/8_grt.odb
+pipe-route: $(PIPE_BUILD)/9_route.odb
+pipe-final: $(PIPE_BUILD)/final.def
+pipe-gds: $(PIPE_BUILD)/final.gds
+pipe-views: $(PIPE_VIEWS)
 
 # Placed DEF for the early sign-off run, and the run itself
 pipe-early-def: $(PIPE_BUILD)/5_stitch.def
@@ -153,6 +207,15 @@ pipe-early: $(PIPE_BUILD)/5_stitch.def
 	signoff run signoff/srh_pipe.toml --early $<
 
 equiv-pipe: $(PIPE_BUILD)/equiv.pass
+equiv-pipe-final: $(PIPE_BUILD)/equiv_final.pass
+
+# Sign-off of timing and layout, then of the GDS by the decks
+# The layout group also holds power and IR drop, which run the testbench first; they come with the full run.
+pipe-signoff-layout: $(PIPE_BUILD)/final.def
+	signoff run signoff/srh_pipe.toml --only timing,placement,macros,grid,routing,antenna --out $(PIPE_BUILD)/signoff_tl -j $(THREADS)
+
+pipe-signoff-decks: $(PIPE_BUILD)/final.gds
+	signoff run signoff/srh_pipe.toml --only drc,lvs --out $(PIPE_BUILD)/signoff_decks -j $(THREADS)
 
 check-pipe: $(PIPE_BUILD)/check_floorplan.pass $(PIPE_BUILD)/check_slvt.pass
 
@@ -184,7 +247,7 @@ check-selftest: $(PIPE_BUILD)/5_stitch.odb $(PIPE_BUILD)/2_floorplan.settings
 	@echo "selftest: every bad input was caught"
 
 clean-pipe:
-	rm -rf $(PIPE_BUILD)/[0-9]_* $(PIPE_BUILD)/stamps $(PIPE_BUILD)/logs $(PIPE_BUILD)/reports $(PIPE_BUILD)/*.pass
+	rm -rf $(PIPE_BUILD)/[0-9]_* $(PIPE_BUILD)/final.* $(PIPE_BUILD)/views $(PIPE_BUILD)/stamps $(PIPE_BUILD)/logs $(PIPE_BUILD)/reports $(PIPE_BUILD)/*.pass
 
 # Top level
 CI_TARGETS := ci-pipe equiv-pipe pipe-early-def check-selftest

@@ -18,26 +18,34 @@ proc read_physical {} {
     }
 }
 
-# Read slow-corner timing views
-# The macros have only a typical view, which the constraints derate.
-proc read_timing {} {
-    global platform macro_masters
-    foreach vt {LVT SLVT RVT} {
-        foreach group {AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz OA_%_SS_nldm_211120.lib.gz
-                       SEQ_%_SS_nldm_220123.lib SIMPLE_%_SS_nldm_211120.lib.gz} {
-            read_liberty $platform/lib/NLDM/asap7sc7p5t_[string map [list % $vt] $group]
-        }
+# Read timing views for the named corners (slow, typical, fast)
+# The macros have only a typical view, which the constraints derate, so the same view serves every corner.
+set corner_process {slow SS typical TT fast FF}
+proc read_timing {{corners slow}} {
+    global platform macro_masters corner_process
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
     }
-    foreach master $macro_masters {
-        read_liberty $platform/lib/NLDM/$master.lib
+    foreach corner $corners {
+        set options [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+        set process [dict get $corner_process $corner]
+        foreach vt {LVT SLVT RVT} {
+            foreach group {AO_%_@_nldm_211120.lib.gz INVBUF_%_@_nldm_220122.lib.gz OA_%_@_nldm_211120.lib.gz
+                           SEQ_%_@_nldm_220123.lib SIMPLE_%_@_nldm_211120.lib.gz} {
+                read_liberty {*}$options $platform/lib/NLDM/asap7sc7p5t_[string map [list % $vt @ $process] $group]
+            }
+        }
+        foreach master $macro_masters {
+            read_liberty {*}$options $platform/lib/NLDM/$master.lib
+        }
     }
 }
 
 # Open the checkpoint of an earlier stage
-proc open_stage {name} {
+proc open_stage {name {corners slow}} {
     global build_dir
-    puts "flow: reading $name"
-    read_timing
+    puts "flow: reading $name at [join $corners {, }]"
+    read_timing $corners
     read_db $build_dir/$name.odb
 }
 
@@ -69,4 +77,45 @@ proc save_stage {name} {
     write_db $build_dir/$name.odb.tmp
     file rename -force $build_dir/$name.odb.tmp $build_dir/$name.odb
     puts "flow: wrote $name.odb"
+}
+
+# Summarize setup and hold at each corner, with the clock tree when there is one
+proc report_corners {stage corners} {
+    global build_dir
+    file mkdir $build_dir/reports
+    set prefix $build_dir/reports/$stage
+    set summary [open ${prefix}_summary.rpt w]
+    foreach corner $corners {
+        set scene [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+        foreach {side check} {max setup min hold} {
+            puts $summary [format "%-6s %-5s wns %7.1f ps  tns %9.1f ps  worst %7.1f ps" $corner $check \
+                [expr {min(0, [worst_slack -$side {*}$scene])}] [total_negative_slack -$side {*}$scene] \
+                [worst_slack -$side {*}$scene]]
+        }
+        report_checks -path_delay max -group_path_count 5 {*}$scene -fields {slew cap fanout} -digits 1 > ${prefix}_${corner}_setup.rpt
+        report_checks -path_delay min -group_path_count 5 {*}$scene -digits 1 > ${prefix}_${corner}_hold.rpt
+    }
+    close $summary
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > ${prefix}_electrical.rpt
+    puts "flow: $stage timing"
+    puts [string trimright [exec cat ${prefix}_summary.rpt]]
+}
+
+# Summarize the clock tree: register latency at each corner, midway between early and late, and the macros' arrival
+proc report_tree {stage clock} {
+    global build_dir
+    set report [open $build_dir/reports/${stage}_clock.rpt w]
+    dict for {corner pins} [::clock_arrival::sinks $clock] {
+        set times [dict values $pins]
+        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        set low [tcl::mathfunc::min {*}$times]
+        set high [tcl::mathfunc::max {*}$times]
+        puts $report [format "%-6s %d registers, latency %.1f to %.1f ps, mean %.1f ps, skew %.1f ps" \
+            $corner [llength $times] $low $high $mean [expr {$high - $low}]]
+    }
+    foreach pin [get_pins -quiet *.u_ram/clk] {
+        puts $report [format "macro %s arrives at %.1f ps (latest, all corners)" [get_full_name $pin] [get_property $pin arrival_max_rise]]
+    }
+    close $report
+    puts [string trimright [exec cat $build_dir/reports/${stage}_clock.rpt]]
 }

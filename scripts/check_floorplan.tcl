@@ -46,7 +46,7 @@ set dbu [$block getDbUnitsPerMicron]
 
 # Parse the flow's settings
 note "reading $::env(CHECK_SETTINGS)"
-set known {utilization channel halo signal_layers clock_layers pin_layer supply_pin_layer pin_gap}
+set known {utilization channel halo stack_gap signal_layers clock_layers pin_layer supply_pin_layer pin_gap}
 set settings {}
 set handle [open $::env(CHECK_SETTINGS)]
 set number 0
@@ -152,6 +152,7 @@ foreach macro $macros {
 set channel [expr {round([dict get $settings channel] * $dbu)}]
 set previous_x -1
 set row_top [$core yMax]
+set row_play [expr {0.1 * $dbu}]
 set found {}
 foreach pattern $macro_order {
     set matches {}
@@ -176,11 +177,13 @@ foreach pattern $macro_order {
         fault "macro [$macro getName] is out of pipeline order"
     }
     set previous_x [$box xMin]
-    if {$row_top - [$box yMax] > 0.1 * $dbu} {
+    if {$row_top - [$box yMax] > $row_play} {
         fault "macro [$macro getName] is not along the north edge of the row"
     }
+    set row_play [expr {0.1 * $dbu}]
     if {[string match *key_way0* [$macro getName]]} {
         set row_top [$box yMin]
+        set row_play [expr {([dict get $settings stack_gap] + 0.1) * $dbu}]
     } else {
         set row_top [$core yMax]
     }

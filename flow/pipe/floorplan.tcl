@@ -67,7 +67,10 @@ set_wires
 # Place the macro row along the north edge, west to east in pipeline order
 # Each macro's pins lie on its west edge (R0); MY puts them on the east edge, so every pair faces a shared channel.
 # Each macro goes down onto the M4 track grid of its pins, which keeps its north edge inside the core.
+# The lower key stands a little below the upper one: abutted, the wire into the upper key's southmost pin breaks
+# M4 spacing to the lower key's pins.
 set core_top [expr {$core_space + $core_height}]
+set stack_gap 0.96
 set macro_pin_pitch 0.048
 set x [expr {$core_space + $channel}]
 foreach {pattern orientation stacked} {
@@ -88,7 +91,7 @@ foreach {pattern orientation stacked} {
     set height [expr {[[[$block findInst $name] getMaster] getHeight] / double($dbu)}]
     set y [expr {$core_top - $height}]
     if {$stacked eq "bottom"} {
-        set y [expr {$core_top - 2 * $height}]
+        set y [expr {$core_top - 2 * $height - $stack_gap}]
     }
     set y [expr {floor($y / $macro_pin_pitch) * $macro_pin_pitch}]
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation
@@ -164,6 +167,7 @@ set settings [open $build_dir/2_floorplan.settings w]
 puts $settings "utilization $::env(UTILIZATION)"
 puts $settings "channel $channel"
 puts $settings "halo $halo"
+puts $settings "stack_gap $stack_gap"
 puts $settings "signal_layers $signal_layers"
 puts $settings "clock_layers $clock_layers"
 puts $settings "pin_layer M5"
