@@ -253,4 +253,24 @@ clean-pipe:
 CI_TARGETS := ci-pipe equiv-pipe pipe-early-def check-selftest
 -include flow/top/top.mk
 
+# Sign-off command in CI
+# Each run gets its own folder, because a run empties its folder first.
+SIGNOFF_CI_CHECKS := lock,design,bench,mutants,coverage
+SIGNOFF_OUT := build/signoff
+
+.PHONY: signoff-ci-pipe signoff-ci-top signoff-early-pipe signoff-early-top
+signoff-ci-pipe:
+	signoff run signoff/srh_pipe.toml --only $(SIGNOFF_CI_CHECKS) --out $(SIGNOFF_OUT)/ci_pipe -j $(THREADS)
+
+signoff-ci-top:
+	signoff run signoff/srh_top.toml --only $(SIGNOFF_CI_CHECKS) --out $(SIGNOFF_OUT)/ci_top -j $(THREADS)
+
+signoff-early-pipe: $(PIPE_BUILD)/5_stitch.def
+	signoff run signoff/srh_pipe.toml --early $< --out $(SIGNOFF_OUT)/early_pipe
+
+signoff-early-top: $(TOP_SYNTH_BUILD)/1_synth.v
+	signoff run signoff/srh_top.toml --early $< --out $(SIGNOFF_OUT)/early_top
+
+CI_TARGETS += signoff-ci-top signoff-ci-pipe signoff-early-pipe signoff-early-top
+
 ci: $(CI_TARGETS)

@@ -41,3 +41,8 @@ name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
+
+# Power from the top's full-rate window
+[power]
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
