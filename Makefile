@@ -249,6 +249,16 @@ check-selftest: $(PIPE_BUILD)/5_stitch.odb $(PIPE_BUILD)/2_floorplan.settings
 clean-pipe:
 	rm -rf $(PIPE_BUILD)/[0-9]_* $(PIPE_BUILD)/final.* $(PIPE_BUILD)/views $(PIPE_BUILD)/stamps $(PIPE_BUILD)/logs $(PIPE_BUILD)/reports $(PIPE_BUILD)/*.pass
 
+# Layout picture of the routed partition, committed as runs/srh_pipe.png
+$(PIPE_BUILD)/final.png: $(PIPE_BUILD)/final.def flow/pipe/picture.tcl
+	@echo "flow: srh_pipe picture"
+	@FLOW_HOME=$(FLOW_HOME) PICTURE_DEF=$< PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -no_splash -no_init -exit flow/pipe/picture.tcl > $(PIPE_BUILD)/logs/picture.log 2>&1 && test -s $@
+
+.PHONY: pipe-picture
+pipe-picture: $(PIPE_BUILD)/final.png
+	cp $< runs/srh_pipe.png
+
 # Top level
 CI_TARGETS := ci-pipe equiv-pipe pipe-early-def check-selftest
 -include flow/top/top.mk

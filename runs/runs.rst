@@ -1,0 +1,65 @@
+Runs
+====
+
+One row a run that decided something. Slacks are at SS, 0.63 V, 100 C in
+``func`` mode unless the record says otherwise. Every slack rests on the SRAMs'
+typical-only view and is an estimate. Overflow is global-route overflow in
+tracks, and area is the die's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - ``pipe-synth-01``
+     - srh_pipe
+     - synthesis, both stage counts
+     - -47.8 (synthesis estimate)
+     - -2,660
+     - n/a
+     - n/a
+     - n/a
+     - 11,189 (cells and macros)
+   * - ``pipe-place-01``
+     - srh_pipe
+     - detailed placement, scan stitched
+     - 0 (worst +114.2)
+     - 0
+     - +30.3
+     - n/a
+     - n/a
+     - 185.22 x 125.28
+   * - ``pipe-route-01``
+     - srh_pipe
+     - routed, GDS, full sign-off
+     - 0 (worst +143.5)
+     - 0
+     - +9.8 (FF)
+     - 0
+     - 0
+     - 185.22 x 125.28
+   * - ``top-groute-01``
+     - srh_top
+     - global route, stand-in partitions
+     - 0 (worst +54.0)
+     - 0
+     - n/a
+     - 2,075
+     - n/a
+     - 819.07 x 362.34
+   * - ``top-groute-01``
+     - srh_top
+     - global route, partition views, spine chains stitched
+     - -44.9
+     - -127.0
+     - -11 (ideal clocks, inputs)
+     - 37
+     - n/a
+     - 819.50 x 350.46
