@@ -2,6 +2,7 @@
 
 include tools/tools.mk
 include tools/sim.mk
+include scripts/checks.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -14,13 +15,17 @@ export FLOW_DIR := $(CURDIR)/flow
 export THREADS
 
 # Pipe sources and settings
-PIPE_BUILD := build/srh_pipe
+# Each outline is built in a folder of its own, with its own stamps, from synthesis on.
+PIPE_OUTLINE ?= base
+ifeq ($(filter base reduced,$(PIPE_OUTLINE)),)
+$(error PIPE_OUTLINE is $(PIPE_OUTLINE), and must be base or reduced)
+endif
+PIPE_BUILD := build/srh_pipe$(if $(filter reduced,$(PIPE_OUTLINE)),_reduced)
 PIPE_RTL := rtl/srh_clock_gate.v rtl/srh_sram_256x64.v rtl/srh_sram_256x128.v \
             rtl/srh_policy_match.v rtl/srh_path_select.v rtl/srh_list_fetch.v rtl/srh_bsid_stage.v \
             rtl/srh_result_check.v rtl/srh_pipe_config.v rtl/srh_pipe.v
 PIPE_FUNC_SDC := constraints/srh_pipe.func.sdc
 PIPE_SHIFT_SDC := constraints/srh_pipe.shift.sdc
-PIPE_OUTLINE ?= base
 PIPE_UTILIZATION := $(if $(filter reduced,$(PIPE_OUTLINE)),56,52)
 PIPE_PLACE_DENSITY ?= 0.60
 
@@ -281,6 +286,7 @@ signoff-early-pipe: $(PIPE_BUILD)/5_stitch.def
 signoff-early-top: $(TOP_SYNTH_BUILD)/1_synth.v
 	signoff run signoff/srh_top.toml --early $< --out $(SIGNOFF_OUT)/early_top
 
+CI_TARGETS += scan-shift-pipe netlist-xcheck-pipe scan-shift-selftest netlist-xcheck-selftest
 CI_TARGETS += signoff-ci-top signoff-ci-pipe signoff-early-pipe signoff-early-top
 
 ci: $(CI_TARGETS)
