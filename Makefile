@@ -214,13 +214,57 @@ pipe-early: $(PIPE_BUILD)/5_stitch.def
 equiv-pipe: $(PIPE_BUILD)/equiv.pass
 equiv-pipe-final: $(PIPE_BUILD)/equiv_final.pass
 
+# Sign-off configuration
+# The reduced outline is judged with a copy of the configuration whose files are those of its own folder.
+PIPE_SIGNOFF_CONFIG := $(if $(filter reduced,$(PIPE_OUTLINE)),$(PIPE_BUILD)/srh_pipe.toml,signoff/srh_pipe.toml)
+
+$(PIPE_BUILD)/srh_pipe.toml: signoff/srh_pipe.toml
+	@mkdir -p $(@D)
+	@sed 's|"build/srh_pipe/|"$(PIPE_BUILD)/|' $< > $@.tmp
+	@if grep -q '"build/srh_pipe/' $@.tmp || ! grep -q '"$(PIPE_BUILD)/' $@.tmp; then \
+	    echo "flow: the sign-off configuration's files were not moved to $(PIPE_BUILD)"; rm -f $@.tmp; exit 1; fi
+	@mv -f $@.tmp $@
+	@echo "flow: sign-off configuration $@"
+
 # Sign-off of timing and layout, then of the GDS by the decks
 # The layout group also holds power and IR drop, which run the testbench first; they come with the full run.
-pipe-signoff-layout: $(PIPE_BUILD)/final.def
-	signoff run signoff/srh_pipe.toml --only timing,placement,macros,grid,routing,antenna --out $(PIPE_BUILD)/signoff_tl -j $(THREADS)
+pipe-signoff-layout: $(PIPE_BUILD)/final.def $(PIPE_SIGNOFF_CONFIG)
+	signoff run $(PIPE_SIGNOFF_CONFIG) --only timing,placement,macros,grid,routing,antenna --out $(PIPE_BUILD)/signoff_tl -j $(THREADS)
 
-pipe-signoff-decks: $(PIPE_BUILD)/final.gds
-	signoff run signoff/srh_pipe.toml --only drc,lvs --out $(PIPE_BUILD)/signoff_decks -j $(THREADS)
+pipe-signoff-decks: $(PIPE_BUILD)/final.gds $(PIPE_SIGNOFF_CONFIG)
+	signoff run $(PIPE_SIGNOFF_CONFIG) --only drc,lvs --out $(PIPE_BUILD)/signoff_decks -j $(THREADS)
+
+# Sign-off of an outline
+# Every check runs but the testbench's own (bench, coverage, mutants and gatesim), which judge the RTL and the
+# netlists, and an outline changes neither.
+PIPE_OUTLINE_CHECKS := lock design size equiv rtl structure crossings frozen placement macros grid routing antenna power ir \
+                       drc lvs corners parasitics slack clocks electrical sdc constrained exceptions rebuilt levels goals faults record
+comma := ,
+space := $(subst ,, )
+
+pipe-signoff-outline: $(PIPE_BUILD)/final.def $(PIPE_BUILD)/final.gds $(PIPE_VIEWS) $(PIPE_SIGNOFF_CONFIG)
+	signoff run $(PIPE_SIGNOFF_CONFIG) --only $(subst $(space),$(comma),$(strip $(PIPE_OUTLINE_CHECKS))) --out $(PIPE_BUILD)/signoff -j $(THREADS)
+
+# Reduced outline against the base one
+# The reduced partition keeps the base one's width, south pins and macro row, and is shorter by the ratio of the
+# utilization targets. The base folder is only read here, never rebuilt.
+PIPE_BASE_BUILD := build/srh_pipe
+PIPE_BASE_TABLE := $(PIPE_BUILD)/reports/base_outline.table
+check_outline = $(pipe_env) CHECK_DB=$(CURDIR)/$(1)/final.odb CHECK_SETTINGS=$(CURDIR)/$(1)/2_floorplan.settings \
+                CHECK_OUTLINE=reduced CHECK_REFERENCE=$(CURDIR)/$(PIPE_BASE_TABLE) $(2) $(PNR) scripts/check_floorplan.tcl
+
+.PHONY: pipe-check-outline
+pipe-check-outline: $(if $(filter reduced,$(PIPE_OUTLINE)),$(PIPE_BUILD)/final.odb $(PIPE_BUILD)/2_floorplan.settings)
+	@test $(PIPE_OUTLINE) = reduced || { echo "check_outline: run it with PIPE_OUTLINE=reduced"; exit 1; }
+	@mkdir -p $(PIPE_BUILD)/reports $(PIPE_BUILD)/logs
+	@$(pipe_env) CHECK_DB=$(CURDIR)/$(PIPE_BASE_BUILD)/final.odb CHECK_SETTINGS=$(CURDIR)/$(PIPE_BASE_BUILD)/2_floorplan.settings \
+	    CHECK_OUTLINE=base CHECK_TABLE=$(CURDIR)/$(PIPE_BASE_TABLE) $(PNR) scripts/check_floorplan.tcl \
+	    > $(PIPE_BUILD)/logs/check_outline_base.log 2>&1 || { grep '^check_floorplan' $(PIPE_BUILD)/logs/check_outline_base.log; exit 1; }
+	@grep '^check_floorplan: \(utilization\|wrote\|PASS\)' $(PIPE_BUILD)/logs/check_outline_base.log
+	@$(call check_outline,$(PIPE_BUILD)) > $(PIPE_BUILD)/logs/check_outline.log 2>&1 || { grep '^check_floorplan' $(PIPE_BUILD)/logs/check_outline.log; exit 1; }
+	@grep '^check_floorplan: \(utilization\|comparing\|width\|height\|macro row\|south pins\|PASS\)' $(PIPE_BUILD)/logs/check_outline.log
+	$(call expect_failure,check_outline on a moved pin,$(call check_outline,$(PIPE_BUILD),CHECK_EDIT=tests/cases/outline_pin_moved.tcl))
+	$(call expect_failure,check_outline on the base outline in place of the reduced one,$(call check_outline,$(PIPE_BASE_BUILD)))
 
 check-pipe: $(PIPE_BUILD)/check_floorplan.pass $(PIPE_BUILD)/check_slvt.pass
 
@@ -254,7 +298,7 @@ check-selftest: $(PIPE_BUILD)/5_stitch.odb $(PIPE_BUILD)/2_floorplan.settings
 clean-pipe:
 	rm -rf $(PIPE_BUILD)/[0-9]_* $(PIPE_BUILD)/final.* $(PIPE_BUILD)/views $(PIPE_BUILD)/stamps $(PIPE_BUILD)/logs $(PIPE_BUILD)/reports $(PIPE_BUILD)/*.pass
 
-# Layout picture of the routed partition, committed as runs/srh_pipe.png
+# Layout picture of the routed partition, committed as runs/srh_pipe.png (base) and runs/srh_pipe_reduced.png
 $(PIPE_BUILD)/final.png: $(PIPE_BUILD)/final.def flow/pipe/picture.tcl
 	@echo "flow: srh_pipe picture"
 	@FLOW_HOME=$(FLOW_HOME) PICTURE_DEF=$< PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
@@ -262,7 +306,7 @@ $(PIPE_BUILD)/final.png: $(PIPE_BUILD)/final.def flow/pipe/picture.tcl
 
 .PHONY: pipe-picture
 pipe-picture: $(PIPE_BUILD)/final.png
-	cp $< runs/srh_pipe.png
+	cp $< runs/$(notdir $(PIPE_BUILD)).png
 
 # Top level
 CI_TARGETS := ci-pipe equiv-pipe pipe-early-def check-selftest
@@ -287,6 +331,7 @@ signoff-early-top: $(TOP_SYNTH_BUILD)/1_synth.v
 	signoff run signoff/srh_top.toml --early $< --out $(SIGNOFF_OUT)/early_top
 
 CI_TARGETS += scan-shift-pipe netlist-xcheck-pipe scan-shift-selftest netlist-xcheck-selftest
-CI_TARGETS += signoff-ci-top signoff-ci-pipe signoff-early-pipe signoff-early-top
+# The top's early run reads the partition's timing views, so the partition is routed first (about a minute).
+CI_TARGETS += signoff-ci-top signoff-ci-pipe signoff-early-pipe pipe signoff-early-top
 
 ci: $(CI_TARGETS)
