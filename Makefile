@@ -215,24 +215,17 @@ equiv-pipe: $(PIPE_BUILD)/equiv.pass
 equiv-pipe-final: $(PIPE_BUILD)/equiv_final.pass
 
 # Sign-off configuration
-# The reduced outline is judged with a copy of the configuration whose files are those of its own folder.
-PIPE_SIGNOFF_CONFIG := $(if $(filter reduced,$(PIPE_OUTLINE)),$(PIPE_BUILD)/srh_pipe.toml,signoff/srh_pipe.toml)
-
-$(PIPE_BUILD)/srh_pipe.toml: signoff/srh_pipe.toml
-	@mkdir -p $(@D)
-	@sed 's|"build/srh_pipe/|"$(PIPE_BUILD)/|' $< > $@.tmp
-	@if grep -q '"build/srh_pipe/' $@.tmp || ! grep -q '"$(PIPE_BUILD)/' $@.tmp; then \
-	    echo "flow: the sign-off configuration's files were not moved to $(PIPE_BUILD)"; rm -f $@.tmp; exit 1; fi
-	@mv -f $@.tmp $@
-	@echo "flow: sign-off configuration $@"
+# The reduced outline is judged by the same configuration with its own build folder.
+PIPE_SIGNOFF_CONFIG := signoff/srh_pipe.toml
+PIPE_SIGNOFF_VARS := $(if $(filter reduced,$(PIPE_OUTLINE)),-D outline=_reduced)
 
 # Sign-off of timing and layout, then of the GDS by the decks
 # The layout group also holds power and IR drop, which run the testbench first; they come with the full run.
 pipe-signoff-layout: $(PIPE_BUILD)/final.def $(PIPE_SIGNOFF_CONFIG)
-	signoff run $(PIPE_SIGNOFF_CONFIG) --only timing,placement,macros,grid,routing,antenna --out $(PIPE_BUILD)/signoff_tl -j $(THREADS)
+	signoff run $(PIPE_SIGNOFF_CONFIG) $(PIPE_SIGNOFF_VARS) --only timing,placement,macros,grid,routing,antenna --out $(PIPE_BUILD)/signoff_tl -j $(THREADS)
 
 pipe-signoff-decks: $(PIPE_BUILD)/final.gds $(PIPE_SIGNOFF_CONFIG)
-	signoff run $(PIPE_SIGNOFF_CONFIG) --only drc,lvs --out $(PIPE_BUILD)/signoff_decks -j $(THREADS)
+	signoff run $(PIPE_SIGNOFF_CONFIG) $(PIPE_SIGNOFF_VARS) --only drc,lvs --out $(PIPE_BUILD)/signoff_decks -j $(THREADS)
 
 # Sign-off of an outline
 # Every check runs but the testbench's own (bench, coverage, mutants and gatesim), which judge the RTL and the
@@ -243,7 +236,7 @@ comma := ,
 space := $(subst ,, )
 
 pipe-signoff-outline: $(PIPE_BUILD)/final.def $(PIPE_BUILD)/final.gds $(PIPE_VIEWS) $(PIPE_SIGNOFF_CONFIG)
-	signoff run $(PIPE_SIGNOFF_CONFIG) --only $(subst $(space),$(comma),$(strip $(PIPE_OUTLINE_CHECKS))) --out $(PIPE_BUILD)/signoff -j $(THREADS)
+	signoff run $(PIPE_SIGNOFF_CONFIG) $(PIPE_SIGNOFF_VARS) --only $(subst $(space),$(comma),$(strip $(PIPE_OUTLINE_CHECKS))) --out $(PIPE_BUILD)/signoff -j $(THREADS)
 
 # Reduced outline against the base one
 # The reduced partition keeps the base one's width, south pins and macro row, and is shorter by the ratio of the

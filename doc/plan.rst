@@ -398,13 +398,13 @@ the spine moves down by one partition's loss, and the die loses two.
 =====================  =============================  =============================
 item                   base outline                   reduced outline
 =====================  =============================  =============================
-partition              185.22 x 125.28 um, 52.3%      185.22 x 116.28 um, 56%
-                       (``pipe-place-01``)            (floorplan only, estimate)
+partition              185.22 x 125.28 um, 52.0%      185.22 x 116.37 um, 56.0%
+                       (``pipe-route-01``)            (``pipe-reduced-01``)
 spine height           99.9 um                        99.9 um
 edge strips            24.19 um each                  24.19 um each
 channels               10.26 um, no logic             10.26 um, no logic
-die                    819.50 x 350.46 um             819.50 x 332.46 um
-                       (``top-place-01``)             (floorplan only, estimate)
+die                    819.50 x 350.46 um             819.50 x 332.64 um
+                       (``top-groute-01``)            (floorplan only, estimate)
 =====================  =============================  =============================
 
 The plan first assumed 23,000 cells a partition. Synthesis gave 10,481 cells and

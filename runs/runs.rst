@@ -45,6 +45,15 @@ tracks, and area is the die's.
      - 0
      - 0
      - 185.22 x 125.28
+   * - ``pipe-reduced-01``
+     - srh_pipe, reduced outline
+     - routed, GDS, sign-off without the bench checks
+     - 0 (worst +153.7)
+     - 0
+     - +12.0 (FF)
+     - 0
+     - 0
+     - 185.22 x 116.37
    * - ``top-groute-01``
      - srh_top
      - global route, stand-in partitions

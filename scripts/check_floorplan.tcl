@@ -44,6 +44,12 @@ read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Apply a deliberate fault, for the check's own test
+if {[info exists ::env(CHECK_EDIT)]} {
+    note "applying $::env(CHECK_EDIT)"
+    source $::env(CHECK_EDIT)
+}
+
 # Parse the flow's settings
 note "reading $::env(CHECK_SETTINGS)"
 set known {utilization channel halo stack_gap signal_layers clock_layers pin_layer supply_pin_layer pin_gap}
@@ -311,36 +317,46 @@ proc clock_port {inst} {
     }
     return ""
 }
+
+# Find the next scan input or scan output behind a flop's output
+# Repair after the tree can put buffers or inverter pairs into a chain, so the search goes through both, and through
+# nothing else. Functional loads of the same net lead nowhere and drop out.
 proc next_in_chain {net} {
-    set hops 0
-    while {$hops < 16} {
-        foreach bterm [$net getBTerms] {
-            if {[string match scan_out* [$bterm getName]]} {
-                return [list port [$bterm getName]]
+    set ends {}
+    set nets [list $net]
+    set visited {}
+    for {set hops 0} {$hops < 16 && [llength $nets] > 0} {incr hops} {
+        set next_nets {}
+        foreach net $nets {
+            if {[dict exists $visited [$net getName]]} {
+                continue
+            }
+            dict set visited [$net getName] 1
+            foreach bterm [$net getBTerms] {
+                if {[string match scan_out* [$bterm getName]]} {
+                    lappend ends [list port [$bterm getName]]
+                }
+            }
+            foreach iterm [$net getITerms] {
+                set master [[$iterm getInst] getMaster]
+                set pin [[$iterm getMTerm] getName]
+                if {[string match SDFH* [$master getName]] && $pin eq "SI"} {
+                    lappend ends [list flop [$iterm getInst]]
+                } elseif {[regexp {^(BUF|HB|INV)} [$master getName]] && $pin eq "A"} {
+                    set output [[[$iterm getInst] findITerm Y] getNet]
+                    if {$output ne "NULL"} {
+                        lappend next_nets $output
+                    }
+                }
             }
         }
-        set flops {}
-        set buffers {}
-        foreach iterm [$net getITerms] {
-            set master [[$iterm getInst] getMaster]
-            set pin [[$iterm getMTerm] getName]
-            if {[string match SDFH* [$master getName]] && $pin eq "SI"} {
-                lappend flops [$iterm getInst]
-            } elseif {[regexp {^(BUF|HB)} [$master getName]] && $pin eq "A"} {
-                lappend buffers [$iterm getInst]
-            }
-        }
-        if {[llength $flops] == 1} {
-            return [list flop [lindex $flops 0]]
-        }
-        if {[llength $flops] > 1} {
-            return [list fork [llength $flops]]
-        }
-        if {[llength $buffers] != 1} {
-            return [list lost ""]
-        }
-        set net [[[lindex $buffers 0] findITerm Y] getNet]
-        incr hops
+        set nets $next_nets
+    }
+    if {[llength $ends] == 1} {
+        return [lindex $ends 0]
+    }
+    if {[llength $ends] > 1} {
+        return [list fork [llength $ends]]
     }
     return [list lost ""]
 }
@@ -409,6 +425,142 @@ if {[llength $lengths] == $chain_target} {
 }
 if {[dict size $seen] != $scan_flops} {
     fault "[dict size $seen] of $scan_flops scan flops are on a chain"
+}
+
+# Write the outline table: die, core, macro row and pins
+# The base outline's table is the reference for the reduced one.
+set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+set outline_lines [list "outline $::env(CHECK_OUTLINE) $target" "die $die_box" "core $core_box"]
+foreach macro $found {
+    set box [$macro getBBox]
+    lappend outline_lines "macro [$macro getName] [$macro getOrient] [$box xMin] [expr {[$core yMax] - [$box yMax]}]"
+}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    lappend outline_lines "pin [$bterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+}
+if {[info exists ::env(CHECK_TABLE)]} {
+    set handle [open $::env(CHECK_TABLE) w]
+    puts $handle [join $outline_lines \n]
+    close $handle
+    note "wrote the outline table $::env(CHECK_TABLE) ([llength $outline_lines] lines)"
+}
+
+# Compare the outline with the reference outline
+# Width, south pins and the macro row must be exactly the reference's. The core is shorter by the ratio of the two
+# utilization targets, within one row.
+if {[info exists ::env(CHECK_REFERENCE)]} {
+    if {![file readable $::env(CHECK_REFERENCE)]} {
+        stop "missing reference table $::env(CHECK_REFERENCE)"
+    }
+    note "comparing with $::env(CHECK_REFERENCE)"
+    set reference {}
+    set handle [open $::env(CHECK_REFERENCE)]
+    set number 0
+    while {[gets $handle line] >= 0} {
+        incr number
+        set fields [split $line " "]
+        set kind [lindex $fields 0]
+        switch -- $kind {
+            outline { set ok [expr {[llength $fields] == 3}] }
+            die - core { set ok [expr {[llength $fields] == 5}] }
+            macro { set ok [expr {[llength $fields] == 5}] }
+            pin { set ok [expr {[llength $fields] == 7}] }
+            default { set ok 0 }
+        }
+        if {!$ok} {
+            stop "unparsed line $number of the reference: $line"
+        }
+        if {$kind in {macro pin}} {
+            dict set reference $kind [lindex $fields 1] [lrange $fields 2 end]
+        } else {
+            dict set reference $kind [lrange $fields 1 end]
+        }
+    }
+    close $handle
+    foreach kind {outline die core macro pin} {
+        if {![dict exists $reference $kind]} {
+            stop "the reference has no $kind line"
+        }
+    }
+    lassign [dict get $reference outline] reference_outline reference_target
+    lassign [dict get $reference die] die_x0 die_y0 die_x1 die_y1
+    lassign [dict get $reference core] core_x0 core_y0 core_x1 core_y1
+
+    # Width and origin
+    note [format "width: %.3f um, %s outline %.3f um" [expr {[$die dx] / double($dbu)}] $reference_outline \
+        [expr {($die_x1 - $die_x0) / double($dbu)}]]
+    if {[$die xMin] != $die_x0 || [$die xMax] != $die_x1 || [$die yMin] != $die_y0} {
+        fault "die $die_box differs in width or origin from the $reference_outline outline's $die_x0 $die_y0 $die_x1 $die_y1"
+    }
+    if {[$core xMin] != $core_x0 || [$core xMax] != $core_x1 || [$core yMin] != $core_y0} {
+        fault "core $core_box differs in width or origin from the $reference_outline outline's $core_x0 $core_y0 $core_x1 $core_y1"
+    }
+
+    # Core height from the two targets
+    set reference_height [expr {$core_y1 - $core_y0}]
+    set expected [expr {$reference_height * double($reference_target) / $target}]
+    set row [[[lindex [$block getRows] 0] getSite] getHeight]
+    note [format "height: core %.3f um, %s core %.3f um scaled by %s/%s is %.3f um, within one row of %.3f um" \
+        [expr {[$core dy] / double($dbu)}] $reference_outline [expr {$reference_height / double($dbu)}] \
+        $reference_target $target [expr {$expected / $dbu}] [expr {$row / double($dbu)}]]
+    if {abs([$core dy] - $expected) > $row} {
+        fault [format "core height %.3f um is not the %s outline's scaled to %s%%" [expr {[$core dy] / double($dbu)}] \
+            $reference_outline $target]
+    }
+
+    # Macro row: same columns, same depth below the north edge
+    # Each macro stands on the M4 track grid of its pins, so its depth may differ by less than one track.
+    set track [expr {round(0.048 * $dbu)}]
+    set matched 0
+    foreach macro $found {
+        set name [$macro getName]
+        if {![dict exists $reference macro $name]} {
+            fault "macro $name is not in the $reference_outline outline"
+            continue
+        }
+        lassign [dict get $reference macro $name] orient x depth
+        set box [$macro getBBox]
+        set here_depth [expr {[$core yMax] - [$box yMax]}]
+        if {[$macro getOrient] ne $orient || [$box xMin] != $x || abs($here_depth - $depth) >= $track} {
+            fault "macro $name is [$macro getOrient] at x [$box xMin], $here_depth below the north edge, the $reference_outline outline has $orient at x $x, $depth below"
+            continue
+        }
+        incr matched
+    }
+    note "macro row: $matched of [dict size [dict get $reference macro]] macros in the same column and orientation, as deep below the north edge within a track"
+
+    # South pins: same name, layer and shape, on the same edge
+    set matched 0
+    set names {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set name [$bterm getName]
+        lappend names $name
+        if {![dict exists $reference pin $name]} {
+            fault "pin $name is not in the $reference_outline outline"
+            continue
+        }
+        set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+        set here [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {$here ne [dict get $reference pin $name]} {
+            fault "pin $name is $here, the $reference_outline outline has [dict get $reference pin $name]"
+            continue
+        }
+        incr matched
+    }
+    foreach name [dict keys [dict get $reference pin]] {
+        if {$name ni $names} {
+            fault "pin $name of the $reference_outline outline is missing"
+        }
+    }
+    note "south pins: $matched of [dict size [dict get $reference pin]] at the $reference_outline outline's x, layer and shape"
 }
 
 # Verdict

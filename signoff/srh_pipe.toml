@@ -1,10 +1,15 @@
 include = "signoff/srh_pipe.limits.toml"
+name = "srh_pipe$outline"
 design = "designs/srh_pipe.json"
 
+# Base outline by default; -D outline=_reduced for the reduced one
+[vars]
+outline = ""
+
 [files]
-synth = "build/srh_pipe/1_synth.v"
-def = "build/srh_pipe/final.def"
-gds = "build/srh_pipe/final.gds"
+synth = "build/srh_pipe$outline/1_synth.v"
+def = "build/srh_pipe$outline/final.def"
+gds = "build/srh_pipe$outline/final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
