@@ -137,7 +137,9 @@ Binding-SID stages
 A label is a local binding SID when the pipe's ``BSID`` register has
 ``RANGE_ENABLE`` set and the label's bits 19:8 equal ``BASE``. The range is
 therefore 256 labels, aligned to 256. Only positions below the current count
-are compared. With ``RANGE_ENABLE`` clear no label is local.
+are compared. Positions past the count hold 0, so with ``BASE`` 0 they would
+fall in the range if they were compared. With ``RANGE_ENABLE`` clear no label
+is local.
 
 Each stage finds the first local label, at position ``i``. Its bits 7:0 address
 the stage's nested-list macro (one ``fakeram_256x128``), whose row holds a
@@ -302,7 +304,8 @@ event                     effect
                           pipe, and their completion is discarded.
 ``rst_reg_n`` released    with F1 the first ``clk_reg`` edge that samples
                           ``rst_reg_n`` high, a request sampled at F3 or later is
-                          accepted.
+                          accepted. A request held high through the reset is
+                          taken at F3 as a new request.
 both low together         both domains reset as above. Release order is free.
 ========================  ==========================================================
 

@@ -76,6 +76,7 @@ module srh_tb;
   bit     started = 1'b0;
   bit     finished = 1'b0;
   int     req_hold = 0;
+  bit     hold_across_reset = 1'b0;
   real    reg_fall_time = -1.0;
 
   // Counters
@@ -628,6 +629,13 @@ module srh_tb;
     in_core_reset = rst_core_n !== 1'b1 || core_wait_e1;
     forever begin
       @(negedge clk_reg or negedge rst_reg_n);
+
+      // Keep a request that is still waiting for its acknowledge through the reset, if asked to
+      if (hold_across_reset && (reg_reset_count != resets || rst_reg_n !== 1'b1)) begin
+        resets = reg_reset_count;
+        start = reg_edge;
+        continue;
+      end
       if (reg_reset_count != resets || rst_reg_n !== 1'b1) begin
         reg_req = 1'b0;
         return;
@@ -1119,7 +1127,7 @@ module srh_tb;
           cases++;
           phase($sformatf("case %s", name));
         end
-        "pipe": pipe = dec_word(words, 1);
+        "pipe": pipe = words.size() > 1 && words[1] == "all" ? ALL_PIPES : dec_word(words, 1);
         "control": write_control(pipe, 1'(dec_word(words, 1)));
         "bsid": write_bsid(pipe, 12'(hex_word(words, 1)), 1'(dec_word(words, 2)));
         "key": write_key(pipe, dec_word(words, 1), 1'(dec_word(words, 4)), hex_word(words, 2), 24'(hex_word(words, 3)));
@@ -1157,16 +1165,23 @@ module srh_tb;
           expected.count = 4'(dec_word(words, 5));
           for (int i = 0; i < LABELS; i++)
             expected.labels[20*i +: 20] = 20'(hex_word(words, 6 + i));
-          modelled = mdl.pipe[pipe].evaluate(d, known);
-          modelled.tag = '0;
           if (code < 0)
             fail($sformatf("%s line %0d: unknown status", path, line_number));
-          else if (!known)
-            fail($sformatf("%s line %0d: case %s reads a row it did not write", path, line_number, name));
-          else if (modelled != expected)
-            fail($sformatf("%s line %0d: case %s, the model gives %s (%s), the case expects %s", path, line_number,
-                           name, result_text(modelled), mdl.pipe[pipe].trace, result_text(expected)));
-          script[pipe].push_back('{valid: 1'b1, cut: 1'b0, desc: d});
+
+          // Check the expectation against the model of every addressed pipe
+          for (int p = 0; p < PIPES; p++)
+            if (pipe == ALL_PIPES || pipe == p) begin
+              modelled = mdl.pipe[p].evaluate(d, known);
+              modelled.tag = '0;
+              if (!known)
+                fail($sformatf("%s line %0d: case %s reads a row it did not write on pipe %0d", path, line_number,
+                               name, p));
+              else if (code >= 0 && modelled != expected)
+                fail($sformatf("%s line %0d: case %s, the model of pipe %0d gives %s (%s), the case expects %s", path,
+                               line_number, name, p, result_text(modelled), mdl.pipe[p].trace,
+                               result_text(expected)));
+              script[p].push_back('{valid: 1'b1, cut: 1'b0, desc: d});
+            end
         end
         "end": drain();
         default: fail($sformatf("%s line %0d: unknown keyword %s", path, line_number, words[0]));
@@ -1179,12 +1194,14 @@ module srh_tb;
   task automatic test_directed();
     int cases;
     int sends;
-    string files [3];
+    string files [5];
     cases = 0;
     sends = 0;
     files[0] = "tests/cases/policy_match.txt";
     files[1] = "tests/cases/list_fetch.txt";
     files[2] = "tests/cases/binding_sid.txt";
+    files[3] = "tests/cases/range_edges.txt";
+    files[4] = "tests/cases/splice_sweep.txt";
     foreach (files[i]) begin
       phase($sformatf("read %s", files[i]));
       run_case_file(files[i], cases, sends);
@@ -1693,6 +1710,61 @@ module srh_tb;
     clear_status();
   endtask
 
+  // A request whose reg_req stays high through rst_reg_n is taken again at F3 and completes with its own data
+  task automatic held_request_across_reset(int variant);
+    bit [11:0] base;
+    bit done;
+    base = mdl.pipe[0].bsid_base == BASE_A ? BASE_B : BASE_A;
+    set_modes(MODE_RANDOM, 50);
+    mode[7] = MODE_FULL;
+    core_cycles(20);
+    hold_across_reset = 1'b1;
+    done = 1'b0;
+    if (variant == 1) begin
+      reg_cycles(1);
+      #1.3;
+      assert_reg_reset();
+    end
+    fork
+      begin
+        write_bsid(ALL_PIPES, base, 1'b1);
+        done = 1'b1;
+      end
+    join_none
+    if (variant != 1) begin
+      core_cycles(150);
+      if (done)
+        fail("the held broadcast completed although pipe 7 had no idle slot");
+      if (variant == 2) begin
+        reg_running = 1'b0;
+        #0.5;
+      end
+      assert_reg_reset();
+      if (variant == 2) begin
+        #8.0;
+        reg_running = 1'b1;
+      end
+    end
+    #40.0;
+    release_reg_reset();
+    wait (reg_f1 >= 0);
+
+    // The request is taken again after the reset and waits for pipe 7 once more
+    reg_cycles(12);
+    if (done)
+      fail("the held broadcast completed after the reset although pipe 7 had no idle slot");
+    script[7].push_back('{valid: 1'b0, cut: 1'b0, desc: '0});
+    wait (done);
+    hold_across_reset = 1'b0;
+    core_cycles(40);
+    settle_ops();
+    mode[7] = MODE_RANDOM;
+    read_all_bsid();
+    for (int p = 0; p < PIPES; p++)
+      if (mdl.pipe[p].bsid_base != base || !mdl.pipe[p].bsid_known)
+        fail($sformatf("the held broadcast did not leave base %03h in pipe %0d", base, p));
+  endtask
+
   // Probe flow of the commit sweep, in a set that no generated policy uses
   localparam bit [31:0] PROBE_COLOR = 32'h4000_0003;
   localparam bit [23:0] PROBE_ENDPOINT = 24'h0040B0;
@@ -1761,6 +1833,13 @@ module srh_tb;
       if (!mdl.pipe[0].bsid_known)
         write_bsid(ALL_PIPES, BASE_A, 1'b1);
     end
+
+    phase("broadcast request raised before rst_reg_n and held high across it");
+    held_request_across_reset(0);
+    phase("broadcast request raised during rst_reg_n and held high after it");
+    held_request_across_reset(1);
+    phase("broadcast request held high across rst_reg_n, clk_reg stopped at the assertion");
+    held_request_across_reset(2);
 
     for (int first = 2; first <= 3; first++) begin
       phase($sformatf("register access at F%0d after rst_reg_n", first));
