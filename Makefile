@@ -328,3 +328,28 @@ CI_TARGETS += scan-shift-pipe netlist-xcheck-pipe scan-shift-selftest netlist-xc
 CI_TARGETS += signoff-ci-top signoff-ci-pipe signoff-early-pipe pipe signoff-early-top
 
 ci: $(CI_TARGETS)
+
+# Full sign-off
+# Rebuilds every level in both outlines from the checkout, runs the sign-off command on each, then the own
+# checks. Every step runs even when one before it fails, and the target fails at the end if any did.
+SIGNOFF_STEPS := \
+    "$(MAKE) pipe PIPE_OUTLINE=base" \
+    "$(MAKE) pipe PIPE_OUTLINE=reduced" \
+    "$(MAKE) top-gds TOP_OUTLINE=base" \
+    "$(MAKE) top-gds TOP_OUTLINE=reduced" \
+    "signoff run signoff/srh_pipe.toml -j $(THREADS)" \
+    "signoff run signoff/srh_pipe.toml -D outline=_reduced -j $(THREADS)" \
+    "signoff run signoff/srh_top.toml -j $(THREADS)" \
+    "signoff run signoff/srh_top.toml -D outline=_reduced -j $(THREADS)" \
+    "$(MAKE) pipe-check-outline PIPE_OUTLINE=reduced" \
+    "$(MAKE) top-check-outlines" \
+    "$(MAKE) checks-pipe checks-top checks-selftest"
+
+.PHONY: signoff
+signoff:
+	@failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	    echo "signoff: $$step"; \
+	    bash -c "$$step" || { echo "signoff: FAILED $$step"; failed=1; }; \
+	done; \
+	if [ $$failed = 0 ]; then echo "signoff: every step passed"; else echo "signoff: some steps failed"; exit 1; fi

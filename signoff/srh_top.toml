@@ -1,11 +1,16 @@
 include = "signoff/srh_top.limits.toml"
+name = "srh_top$outline"
 design = "designs/srh_top.json"
 patience = 3
 
+# Base outline by default; -D outline=_reduced for the reduced one
+[vars]
+outline = ""
+
 [files]
 synth = "build/srh_top/1_synth.v"
-def = "build/srh_top/final.def"
-gds = "build/srh_top/final.gds"
+def = "build/srh_top$outline/final.def"
+gds = "build/srh_top$outline/final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
@@ -15,9 +20,9 @@ name = "fakeram_256x128"
 
 [[macro]]
 name = "srh_pipe"
-lef = "build/srh_pipe/views/srh_pipe.lef"
-gds = "build/srh_pipe/final.gds"
-lib = { slow = "build/srh_pipe/views/srh_pipe_SS.lib", typical = "build/srh_pipe/views/srh_pipe_TT.lib", fast = "build/srh_pipe/views/srh_pipe_FF.lib" }
+lef = "build/srh_pipe$outline/views/srh_pipe.lef"
+gds = "build/srh_pipe$outline/final.gds"
+lib = { slow = "build/srh_pipe$outline/views/srh_pipe_SS.lib", typical = "build/srh_pipe$outline/views/srh_pipe_TT.lib", fast = "build/srh_pipe$outline/views/srh_pipe_FF.lib" }
 
 [[mode]]
 name = "func"

@@ -1,0 +1,33 @@
+name,figure,value
+srh_pipe,bench_descriptors_per_ns,8
+srh_pipe,bench_latency_cycles,16
+srh_pipe,bench_window_end_ns,31943
+srh_pipe,bench_window_start_ns,29943
+srh_pipe,cell_area_um2,1978.39
+srh_pipe,core_area_um2,22538.3
+srh_pipe,die_area_um2,23204.4
+srh_pipe,excepted_endpoints,0
+srh_pipe,exceptions,2
+srh_pipe,hold_slack_ns,0.009766
+srh_pipe,period_ns,1
+srh_pipe,power_mw,58.5589
+srh_pipe,setup_slack_ns,0.1435
+srh_pipe,synth_cells,10473
+srh_pipe,timed_endpoints,13554
+srh_pipe,wire_length_um,145091
+srh_pipe_reduced,bench_descriptors_per_ns,8
+srh_pipe_reduced,bench_latency_cycles,16
+srh_pipe_reduced,bench_window_end_ns,31943
+srh_pipe_reduced,bench_window_start_ns,29943
+srh_pipe_reduced,cell_area_um2,2016.12
+srh_pipe_reduced,core_area_um2,20907.3
+srh_pipe_reduced,die_area_um2,21554.1
+srh_pipe_reduced,excepted_endpoints,0
+srh_pipe_reduced,exceptions,2
+srh_pipe_reduced,hold_slack_ns,0.012028
+srh_pipe_reduced,period_ns,1
+srh_pipe_reduced,power_mw,58.6497
+srh_pipe_reduced,setup_slack_ns,0.153659
+srh_pipe_reduced,synth_cells,10473
+srh_pipe_reduced,timed_endpoints,13554
+srh_pipe_reduced,wire_length_um,144612
