@@ -59,3 +59,42 @@ input_ns = [0.0, 0.45]
 output_ns = [0.0, 0.40]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 2
+
+# Handshake levels of the register port, each through a two-flop synchronizer
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.req_level", "u_broadcast.cpl_level"]
+reason = "the request and completion levels of the four-phase handshake between the register port's halves"
+
+# Each reset seen as a level in the other clock's domain
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_core_n", "rst_reg_n"]
+to = ["u_reg_port.u_core_reset_sync.stage1", "u_broadcast.u_reg_reset_sync.stage1"]
+reason = "each domain learns of the other's reset through a plain two-flop synchronizer and clears its own logic synchronously"
+
+# Reset synchronizers of the two domains
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2"]
+modes = ["func"]
+reason = "asynchronous assertion, release after two clk_core edges"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_reg_n"]
+to = ["u_reg_port.u_reset_sync.stage1", "u_reg_port.u_reset_sync.stage2"]
+modes = ["func"]
+reason = "asynchronous assertion, release after two clk_reg edges"
+
+# Operation and completion words held by the handshake
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.req_write", "u_reg_port.req_addr", "u_reg_port.req_wdata", "u_reg_port.req_phase"]
+reason = "held stable while the request level is 1, and copied by the core half only after that level has passed its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_broadcast.cpl_rdata", "u_broadcast.cpl_phase"]
+reason = "held stable while the completion level is 1, and taken by the register half only after that level has passed its synchronizer"
