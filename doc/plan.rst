@@ -459,3 +459,12 @@ Power
 For IR analysis each ``fakeram_256x128`` takes 4 mW and each ``fakeram_256x64``
 2.5 mW at full rate. The 3% static drop is shared between the levels, because
 their drops add: 1.0% inside a partition and 2.0% at the top.
+
+The partition has M1 and M2 rails, M5 and M6 straps, a grid over each SRAM and
+its supply pins on M6. The top has rails in the spine and strips, M7 straps,
+and M8 and M9 straps over the whole die that reach down to every partition's M6
+pins. The top is fed from bumps of 16 um on a 50 um grid: VDD bumps on the grid
+centred on the die, and VSS bumps on the same grid moved by 25 um in x and in y.
+Each bump feeds its rail at points every 2 um along the M9 strap under its pad,
+and these points are the sign-off's supply sources. Bumps whose pad would reach
+past the die edge are left out.

@@ -1,4 +1,4 @@
-include = "signoff/srh_top.limits.toml"
+include = ["signoff/srh_top.limits.toml", "signoff/srh_top$outline.power.toml"]
 name = "srh_top$outline"
 design = "designs/srh_top.json"
 patience = 3
@@ -98,3 +98,9 @@ reason = "held stable while the request level is 1, and copied by the core half 
 scheme = "qualified"
 from = ["u_broadcast.cpl_rdata", "u_broadcast.cpl_phase"]
 reason = "held stable while the completion level is 1, and taken by the register half only after that level has passed its synchronizer"
+
+# Power from the full-rate window of the workload
+[power]
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
+
