@@ -1,0 +1,36 @@
+# Router settings of the top flow
+
+# Keep the logic as synthesized
+# Repair may size and buffer, never swap pins, rebuild cones or copy gates, so that equivalence holds.
+# Cures against switching neighbours are left out, because no limit asks for them and at the top they
+# filled the spine with buffers.
+proc router_repair_settings {} {
+    set_opt_config -keep_logic 1
+    set_signoff_parts -noise_cures 0
+}
+
+# Mend slew, load and fanout, on the nets of ports under case analysis too
+# scan_en is held constant in mission mode, and the repair leaves such nets alone unless told, which left the
+# scan enable of some 6,000 flops on a handful of buffers. The margin covers the few per cent by which sign-off's
+# extraction reads slews above the router's.
+proc router_repair_design {slew_margin} {
+    repair_design -case_ports -slew_margin $slew_margin
+}
+
+# Repair setup on the failing paths alone, a few cells at a time
+# Sizing every cell of the spine together crowded the rows at the partitions' edges and overflowed the routes there.
+proc router_repair_setup {margin} {
+    repair_timing -setup -few_cells -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -setup_margin $margin
+}
+
+# Repair setup and hold on extracted wires, routing the changes again
+proc router_repair_routed {hold_margin top_layer} {
+    repair_routed_timing -hold_margin $hold_margin -route_args [list -top_routing_layer $top_layer] \
+        -repair_args {-few_cells -skip_pin_swap -skip_gate_cloning -skip_buffer_removal} \
+        -design_args {-case_ports -slew_margin 15}
+}
+
+# List the worst failing paths with where their time goes
+proc router_report_failing {file} {
+    report_failing_paths -format tsv -slack_max 0 -max_count 50 -file $file
+}
