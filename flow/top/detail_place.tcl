@@ -5,11 +5,16 @@ source [file join [file dirname [info script]] setup.tcl]
 open_top_stage 5_stitch
 read_sdc $::env(SDC_FUNC)
 set_top_wires
-set_flow_dont_use
+set_top_repair
 
 # Buffer long wires and mend slew and load
 estimate_parasitics -placement
-repair_design
+repair_top_design
+
+# Size and buffer the late lanes
+# The margin covers what global routes add to the long lanes over the placement's estimate (about 1.6 times the
+# wire load on the partitions' inputs).
+router_repair_setup 100
 
 # Legalize
 detailed_placement

@@ -152,13 +152,15 @@ for {set column 0} {$column < 3} {incr column} {
     set right [lindex $column_x [expr {$column + 1}]]
     lappend channels [list $left 0 $right $pipe_height] [list $left $north_y $right $die_height]
 }
+
+# A row that reaches into a channel goes too, because in the reduced outline the channel's edge falls inside a row
+# and the row's end caps would stand in the channel.
 foreach row [$block getRows] {
     set box [$row getBBox]
     set row_x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2}]
-    set row_y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2}]
     foreach channel $channels {
         lassign $channel left bottom right top
-        if {$row_x > $left && $row_x < $right && $row_y > $bottom && $row_y < $top} {
+        if {$row_x > $left && $row_x < $right && [um [$box yMax]] > $bottom && [um [$box yMin]] < $top} {
             odb::dbRow_destroy $row
             break
         }

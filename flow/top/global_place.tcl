@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] lanes.tcl]
 open_top_stage 4_scan
 read_sdc $::env(SDC_FUNC)
 set_top_wires
-set_flow_dont_use
+set_top_repair
 
 set block [ord::get_db_block]
 set die [$block getDieArea]
@@ -21,13 +21,29 @@ set centre [expr {($pipe_height + $north_y) / 2}]
 # Pin registers, with the inverters and buffers at their pins, stand in a band along the die's edge over the
 # stretch of their own pipe's pins. The wires from the spine then turn along the strip on the vertical layers
 # anywhere across its width, and each register drives its pins straight across. Fenced over the whole strip,
-# the registers gathered at its inner edge, which funnelled every turn into the strip's first micron. A retiming
-# register stands halfway between the west strip and its partition's descriptor pins, a result register halfway
-# between the result pins and the east strip, each in the spine's half on its partition's side. They are not
-# moved towards the strips for the run along them, because the partitions' port budgets leave the hop at the
-# partition less time than the hop at the strip.
+# the registers gathered at its inner edge, which funnelled every turn into the strip's first micron. Retiming
+# and result registers stand in the spine's half on their partition's side.
 set retime_width 12.0
-set band_density 0.5
+
+# Fill the bands to a quarter with the registers
+# Each port later gets a buffer and, for hold, about 100 ps of delay cells in the same rows, which take as much
+# width again, and they belong beside their registers.
+set band_density 0.25
+
+# Split each lane between its two hops by their budgets
+# The hop at the partition has the partition's port budget of 500 ps from the clock edge, and the hop at the strip
+# the period less uncertainty, so the partition's hop takes its share of the lane's length. Neither hop may pass
+# the 350 um limit while the other has room, and where a lane is longer than two hops (pipes 3 and 7 on the west
+# side, pipes 0 and 4 on the east) the hop at the strip, with twice the time, takes the excess.
+set partition_budget 500.0
+set strip_budget 970.0
+set hop_limit 350.0
+set partition_share [expr {$partition_budget / ($partition_budget + $strip_budget)}]
+proc partition_hop {length} {
+    global partition_share hop_limit
+    return [expr {min(max($length * $partition_share, $length - $hop_limit), $hop_limit)}]
+}
+
 proc fence {name box members} {
     set block [ord::get_db_block]
     set region [odb::dbRegion_create $block $name]
@@ -52,6 +68,24 @@ proc band_width {members span} {
         set widest [expr {max($widest, [um [$master getWidth]])}]
     }
     return [expr {max($area / ($span * $band_density), 2 * $widest)}]
+}
+
+# Clock gates that drive a lane's registers
+# They stand in the fence with their registers. Placed by the data alone, the gate of pipe 4's east registers stood
+# far from them, and its weak cell drove a long wire into its own subtree, which clocked those port registers
+# 50 ps after the mean of all port registers once routed.
+proc clock_gates {members} {
+    set gates {}
+    foreach inst $members {
+        set clock [$inst findITerm CLK]
+        if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+        foreach iterm [[$clock getNet] getITerms] {
+            if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+                lappend gates [$iterm getInst]
+            }
+        }
+    }
+    return [lsort -unique $gates]
 }
 
 # Span of a run of pins along the west or east edge
@@ -83,19 +117,32 @@ dict for {key members} [lane_registers] {
             set band [band_width $members [expr {$top - $bottom}]]
             set box [list [expr {$die_width - $band}] $bottom $die_width $top]
         }
-        retime {
-            set middle [expr {($strip_width + [partition_pin_x $inst {in_*}]) / 2}]
-            set box [list [expr {$middle - $retime_width / 2}] $low [expr {$middle + $retime_width / 2}] $high]
-        }
-        result {
-            set middle [expr {([partition_pin_x $inst {out_*}] + $die_width - $strip_width) / 2}]
-            set box [list [expr {$middle - $retime_width / 2}] $low [expr {$middle + $retime_width / 2}] $high]
+        retime - result {
+            set pins [expr {$class eq "retime" ? [west_pins $pipe] : [east_pins $pipe]}]
+            set pin_x [partition_pin_x $inst [expr {$class eq "retime" ? {in_*} : {out_*}}]]
+            set edge_x [expr {$class eq "retime" ? 0.0 : $die_width}]
+            set turn [expr {abs([tcl::mathop::+ {*}[pin_span $pins]] / 2 - ($low + $high) / 2)}]
+            set length [expr {abs($edge_x - $pin_x) + $turn}]
+            set hop [partition_hop $length]
+            set middle [expr {$class eq "retime" ? $pin_x - $hop : $pin_x + $hop}]
+            # A register whose hop ends within its partition's own pin row, or beyond the spine's end, stands under
+            # that row near its pin. Fenced in a narrow box there, such registers drew half their wires back along
+            # the spine and overflowed the routes beside the box by one to three tracks a gcell.
+            lassign [partition_pin_range $inst [expr {$class eq "retime" ? {in_*} : {out_*}}]] pin_low pin_high
+            set inside [expr {min(max($middle, $strip_width + $retime_width / 2), $die_width - $strip_width - $retime_width / 2)}]
+            if {$inside != $middle || ($middle >= $pin_low && $middle <= $pin_high)} {
+                set box [list $pin_low $low $pin_high $high]
+            } else {
+                set box [list [expr {$middle - $retime_width / 2}] $low [expr {$middle + $retime_width / 2}] $high]
+            }
+            puts [format "flow: %s %d lane %.0f um, %.0f um at the partition and %.0f um at the strip" \
+                $class $pipe $length [expr {abs($pin_x - $middle)}] [expr {$length - abs($pin_x - $middle)}]]
         }
     }
     if {$class in {west east}} {
         dict set bands $class [expr {max([dict get $bands $class], $band)}]
     }
-    fence ${class}_$pipe $box $members
+    fence ${class}_$pipe $box [concat $members [clock_gates $members]]
 }
 
 # Put a repeater at the spine's corner on every lane wire that turns along a strip

@@ -1,16 +1,42 @@
-# Top global route
+# Top global route and repair
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] tree.tcl]
 
-open_top_stage 6_detail_place
+set corners {slow fast}
+open_top_stage 7_cts $corners
+set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_top_wires
+set_top_repair
 
-# Route once and report congestion
+# Route and report congestion
 set_global_routing_layer_adjustment $route_layers $route_adjustment
-set guides $build_dir/7_global_route.guide
-set congestion $build_dir/reports/7_global_route.congestion.rpt
+set guides $build_dir/8_global_route.guide
+set congestion $build_dir/reports/8_global_route.congestion.rpt
 global_route -guide_file $guides -congestion_report_file $congestion -allow_congestion -verbose
+estimate_parasitics -global_routing
+report_corners 8_global_route_first $corners
+
+# Repair on the routes' parasitics at both corners and route the changes again
+set hold_margin 10
+global_route -start_incremental
+repair_top_design
+router_repair_setup 0
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+
+# Route again from scratch and repair what the new routes change
+# The update after the first repair routes only the changed nets, and left some hundred gcells one track over.
+global_route -congestion_report_file $congestion -allow_congestion
+estimate_parasitics -global_routing
+global_route -start_incremental
+router_repair_setup 0
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $congestion
 
 # Count the routes that cross the spine's east end
 # The cut stands where the spine meets the east strip. A guide that spans it on a horizontal layer
@@ -39,7 +65,7 @@ while {[gets $file line] >= 0} {
     }
 }
 close $file
-set report [open $build_dir/reports/7_global_route.east_end.rpt w]
+set report [open $build_dir/reports/8_global_route.east_end.rpt w]
 puts $report [format "%-6s %8s %8s %8s %7s" layer tracks usable routes use%]
 set total_routes 0
 set total_usable 0
@@ -94,7 +120,7 @@ while {[gets $file line] >= 0} {
     }
 }
 close $file
-set report [open $build_dir/reports/7_global_route.overflow.rpt w]
+set report [open $build_dir/reports/8_global_route.overflow.rpt w]
 puts $report [format "%-11s %10s %10s" area horizontal vertical]
 dict for {area counts} $overflow {
     set line [format "%-11s %10d %10d" $area [dict get $counts Horizontal] [dict get $counts Vertical]]
@@ -110,6 +136,9 @@ close $report
 
 # Report timing on the routes' parasitics
 estimate_parasitics -global_routing
-report_top_timing 7_global_route
+report_design_area
+report_corners 8_global_route $corners
+report_top_tree 8_global_route $corners
 
-save_stage 7_global_route
+save_stage 8_global_route
+write_def $build_dir/8_global_route.def

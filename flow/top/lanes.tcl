@@ -62,7 +62,7 @@ proc port_registers {names} {
     foreach name $names {
         set port [$block findBTerm $name]
         set toward [expr {[$port getIoType] eq "INPUT" ? "loads" : "driver"}]
-        lappend found {*}[registers_along [$port getNet] $toward 3 1]
+        lappend found {*}[registers_along [$port getNet] $toward 12 1]
     }
     return [lsort -unique $found]
 }
@@ -91,6 +91,20 @@ proc partition_pin_x {inst patterns} {
         }
     }
     return [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+}
+
+# Span in x of a partition's pins that match patterns
+proc partition_pin_range {inst patterns} {
+    set xs {}
+    foreach iterm [$inst getITerms] {
+        set name [[$iterm getMTerm] getName]
+        if {![llength [lmap pattern $patterns {expr {[string match $pattern $name] ? 1 : [continue]}}]]} continue
+        lassign [$iterm getAvgXY] ok x y
+        if {$ok} {
+            lappend xs [um $x]
+        }
+    }
+    return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]]
 }
 
 # Partitions by pipe number

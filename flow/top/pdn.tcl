@@ -84,5 +84,38 @@ close $report
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+# Check that every partition's M6 supply pins are joined to the M7 straps, and so to M8 and M9
+set partitions {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend partitions $inst
+    }
+}
+foreach net {VDD VSS} {
+    set joins [dict create]
+    foreach wire [[$block findNet $net] getSWires] {
+        foreach box [$wire getWires] {
+            if {![$box isVia]} continue
+            set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+            if {[[$via getBottomLayer] getName] ne "M6"} continue
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            foreach inst $partitions {
+                set outline [$inst getBBox]
+                if {$x > [$outline xMin] && $x < [$outline xMax] && $y > [$outline yMin] && $y < [$outline yMax]} {
+                    dict incr joins [$inst getName]
+                }
+            }
+        }
+    }
+    foreach inst $partitions {
+        set count [expr {[dict exists $joins [$inst getName]] ? [dict get $joins [$inst getName]] : 0}]
+        puts "flow: [$inst getName] $net joined to M7 by $count via arrays on its M6 pins"
+        if {$count == 0} {
+            error "flow: [$inst getName] has no $net via from its M6 pins to the grid"
+        }
+    }
+}
+
 save_stage 4_pdn
 write_def $build_dir/4_pdn.def

@@ -22,18 +22,22 @@ proc read_top_physical {} {
     read_lef $pipe_lef
 }
 
-# Read slow-corner views and the partition's view
-proc read_top_timing {} {
-    global pipe_lib
-    read_timing
-    read_liberty $pipe_lib
+# Read the cells' and the partition's views for the named corners
+# Each corner reads the partition's own view of that corner, which stands beside the slow one.
+proc read_top_timing {{corners slow}} {
+    global pipe_lib corner_process
+    read_timing $corners
+    foreach corner $corners {
+        set options [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+        read_liberty {*}$options [string map [list _SS. _[dict get $corner_process $corner].] $pipe_lib]
+    }
 }
 
 # Open the checkpoint of an earlier stage
-proc open_top_stage {name} {
+proc open_top_stage {name {corners slow}} {
     global build_dir
-    puts "flow: reading $name"
-    read_top_timing
+    puts "flow: reading $name at [join $corners {, }]"
+    read_top_timing $corners
     read_db $build_dir/$name.odb
 }
 
@@ -44,6 +48,24 @@ proc set_top_wires {} {
     source $platform/setRC.tcl
     set_wire_rc -clock -layer M5
     set_routing_layers -signal $route_layers -clock M4-M7
+}
+
+# Router settings that no OpenROAD command gives, kept with the tools
+source $::env(PNR_SETTINGS)
+
+# Bar cells and restructuring from repair
+proc set_top_repair {} {
+    set_flow_dont_use
+    router_repair_settings
+}
+
+# Repair slew, load and fanout with scan_en free
+# The router's timer gives a net under case analysis no slew, while sign-off measures the scan enable's slew at
+# every flop, so the design rules are repaired with scan_en timed like any input.
+proc repair_top_design {} {
+    unset_case_analysis [get_ports scan_en]
+    router_repair_design 15
+    set_case_analysis 0 [get_ports scan_en]
 }
 
 # Report setup and hold at the slow corner

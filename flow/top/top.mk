@@ -23,20 +23,22 @@ TOP_VIEWS_STAMP := $(TOP_VIEWS)/views.sum
 TOP_LEF := $(TOP_VIEWS)/srh_pipe.lef
 TOP_LIB := $(TOP_VIEWS)/srh_pipe_SS.lib
 
+PIPE_VIEW_FILES = $(PIPE_LEF) $(foreach corner,SS TT FF,$(subst _SS.,_$(corner).,$(PIPE_LIB)))
+
 $(TOP_VIEWS_STAMP): FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(PIPE_LEF) $(PIPE_LIB) > $@.new || { rm -f $@.new; echo "top: partition views missing"; exit 1; }
-	@if cmp -s $@.new $@; then rm -f $@.new; else cp $(PIPE_LEF) $(TOP_LEF) && cp $(PIPE_LIB) $(TOP_LIB) && \
+	@sha256sum $(PIPE_VIEW_FILES) > $@.new || { rm -f $@.new; echo "top: partition views missing"; exit 1; }
+	@if cmp -s $@.new $@; then rm -f $@.new; else cp $(PIPE_VIEW_FILES) $(@D)/ && \
 		mv -f $@.new $@ && echo "top: took new partition views from $(dir $(PIPE_LEF))"; fi
 
 TOP_NETLIST ?= $(TOP_SYNTH_BUILD)/1_synth.v
 
 TOP_ENV = BUILD_DIR=$(TOP_BUILD) DESIGN=srh_top OUTLINE=$(TOP_OUTLINE) THREADS=$(TOP_THREADS) \
 	PIPE_LEF=$(TOP_LEF) PIPE_LIB=$(TOP_LIB) TOP_NETLIST=$(TOP_NETLIST) \
-	SDC_FUNC=$(TOP_SDC_FUNC) SDC_SHIFT=$(TOP_SDC_SHIFT)
+	SDC_FUNC=$(TOP_SDC_FUNC) SDC_SHIFT=$(TOP_SDC_SHIFT) PNR_SETTINGS=tools/pnr_top.tcl
 TOP_PNR = env $(TOP_ENV) $(PNR)
 
-.PHONY: top-synth top-floorplan top-place top-route top-pictures top-checks top-check-cases top-check-outlines \
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-gds top-pictures top-checks top-check-cases top-check-outlines \
 	top-early-netlist
 
 # Synthesis
@@ -76,12 +78,33 @@ $(TOP_BUILD)/5_stitch.odb: $(TOP_BUILD)/5_global_place.odb flow/top/stitch.tcl f
 $(TOP_BUILD)/6_detail_place.odb: $(TOP_BUILD)/5_stitch.odb flow/top/detail_place.tcl
 	$(TOP_PNR) -log $(TOP_BUILD)/logs/6_detail_place.log flow/top/detail_place.tcl
 
-$(TOP_BUILD)/7_global_route.odb: $(TOP_BUILD)/6_detail_place.odb flow/top/global_route.tcl
-	$(TOP_PNR) -log $(TOP_BUILD)/logs/7_global_route.log flow/top/global_route.tcl
+$(TOP_BUILD)/7_cts.odb: $(TOP_BUILD)/6_detail_place.odb flow/top/cts.tcl flow/top/tree.tcl
+	$(TOP_PNR) -log $(TOP_BUILD)/logs/7_cts.log flow/top/cts.tcl
+
+$(TOP_BUILD)/8_global_route.odb: $(TOP_BUILD)/7_cts.odb flow/top/global_route.tcl
+	$(TOP_PNR) -log $(TOP_BUILD)/logs/8_global_route.log flow/top/global_route.tcl
+
+$(TOP_BUILD)/9_route.odb: $(TOP_BUILD)/8_global_route.odb flow/top/route.tcl
+	$(TOP_PNR) -log $(TOP_BUILD)/logs/9_route.log flow/top/route.tcl
+
+$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v &: $(TOP_BUILD)/9_route.odb flow/top/final.tcl flow/top/tree.tcl
+	$(TOP_PNR) -log $(TOP_BUILD)/logs/final.log flow/top/final.tcl
+
+# GDS of the top with the partitions' own layout merged in
+TOP_PIPE_GDS ?= build/srh_pipe/final.gds
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def flow/top/gds.py
+	env FLOW_HOME=$(FLOW_HOME) PIPE_LEF=$(TOP_LEF) PIPE_GDS=$(TOP_PIPE_GDS) \
+		python3 flow/top/gds.py $< $@.tmp > $(TOP_BUILD)/logs/gds.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/gds.log; exit 1; }
+	@mv -f $@.tmp $@
+	@grep '^gds:' $(TOP_BUILD)/logs/gds.log
 
 top-floorplan: $(TOP_BUILD)/4_pdn.odb
 top-place: $(TOP_BUILD)/6_detail_place.odb
-top-route: $(TOP_BUILD)/7_global_route.odb
+top-cts: $(TOP_BUILD)/7_cts.odb
+top-route: $(TOP_BUILD)/8_global_route.odb
+top-final: $(TOP_BUILD)/final.def
+top-gds: $(TOP_BUILD)/final.gds
 
 # Pictures of the floorplan, the placement and the routes' congestion, drawn from each stage's DEF
 # The placement shows cell density over the die and the cells themselves at the east end.
@@ -98,11 +121,14 @@ $(TOP_BUILD)/6_detail_place.png: $(TOP_BUILD)/6_detail_place.odb flow/top/pictur
 $(TOP_BUILD)/6_detail_place_east.png: $(TOP_BUILD)/6_detail_place.odb flow/top/picture.tcl
 	$(call TOP_PICTURE,$@,$(TOP_BUILD)/6_detail_place.def,east)
 
-$(TOP_BUILD)/7_global_route.png: $(TOP_BUILD)/7_global_route.odb flow/top/picture.tcl
-	$(call TOP_PICTURE,$@,$(TOP_BUILD)/6_detail_place.def,congestion)
+$(TOP_BUILD)/8_global_route.png: $(TOP_BUILD)/8_global_route.odb flow/top/picture.tcl
+	$(call TOP_PICTURE,$@,$(TOP_BUILD)/8_global_route.def,congestion)
+
+$(TOP_BUILD)/final.png: $(TOP_BUILD)/final.def flow/top/picture.tcl
+	$(call TOP_PICTURE,$@,$(TOP_BUILD)/final.def,routed)
 
 top-pictures: $(TOP_BUILD)/4_pdn.png $(TOP_BUILD)/6_detail_place.png $(TOP_BUILD)/6_detail_place_east.png \
-	$(TOP_BUILD)/7_global_route.png
+	$(TOP_BUILD)/8_global_route.png $(TOP_BUILD)/final.png
 
 # Floorplan and pin checks on the placed top
 TOP_CHECK_DB ?= $(TOP_BUILD)/6_detail_place.odb

@@ -1,0 +1,31 @@
+# Top detailed routing
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] tree.tcl]
+
+set corners {slow fast}
+open_top_stage 8_global_route $corners
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_top_wires
+set_top_repair
+
+# Route in detail on M1 to M7
+# M8 and M9 carry the supply straps alone. A route that has not closed in an hour is stopped with its violations.
+detailed_route -bottom_routing_layer M1 -top_routing_layer M7 -output_drc $build_dir/reports/9_route_drc.rpt \
+    -droute_time_limit 3600 -verbose 1
+
+# Repair setup and hold on extracted wires at both corners
+# scan_en is left free here too, so that the repair sees the scan enable's slew.
+set hold_margin 10
+set_extraction_rules_file $platform/rcx_patterns.rules
+unset_case_analysis [get_ports scan_en]
+router_repair_routed $hold_margin M7
+set_case_analysis 0 [get_ports scan_en]
+extract_parasitics -for_timing
+
+# Report and save
+report_design_area
+report_corners 9_route $corners
+report_top_tree 9_route $corners
+save_stage 9_route
