@@ -305,6 +305,12 @@ pipe-picture: $(PIPE_BUILD)/final.png
 CI_TARGETS := ci-pipe equiv-pipe pipe-early-def check-selftest
 -include flow/top/top.mk
 
+# Layout picture of the routed top, committed as runs/srh_top.png
+.PHONY: top-picture
+top-picture: $(TOP_SYNTH_BUILD)/final.png
+	cp $< runs/srh_top.png
+
+
 # Sign-off command in CI
 # Each run gets its own folder, because a run empties its folder first.
 SIGNOFF_CI_CHECKS := lock,design,bench,mutants,coverage

@@ -72,3 +72,12 @@ tracks, and area is the die's.
      - 37
      - n/a
      - 819.50 x 350.46
+   * - ``top-route-01``
+     - srh_top
+     - routed, GDS, sign-off timing and layout
+     - 0 (worst +1.7)
+     - 0
+     - +11.6 (FF)
+     - 15
+     - 0
+     - 819.50 x 350.46

@@ -58,6 +58,22 @@ with tempfile.TemporaryDirectory() as folder:
     pipe.write(copy)
     layout.read(copy, conflict)
 
+# Put each partition's box where the DEF places it
+# A DEF location is the lower-left corner of the placed box, but the reader puts the cell's origin there, which
+# drops a mirrored (FS) partition below the die.
+moved = 0
+for inst in list(top.each_inst()):
+    if inst.cell.name != partition:
+        continue
+    box = inst.bbox()
+    if box.empty():
+        sys.exit(f"gds: FAIL: partition {partition} has no layout to place")
+    shift = db.Vector(inst.trans.disp.x - box.left, inst.trans.disp.y - box.bottom)
+    if shift.x or shift.y:
+        inst.transform(db.Trans(shift))
+        moved += 1
+print(f"gds: {moved} partitions moved onto their places")
+
 # Bring in the standard cells' layouts
 for vt in ("R", "L", "SL"):
     layout.read(os.path.join(platform, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds"), conflict)
