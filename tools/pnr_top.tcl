@@ -34,3 +34,11 @@ proc router_repair_routed {hold_margin top_layer} {
 proc router_report_failing {file} {
     report_failing_paths -format tsv -slack_max 0 -max_count 50 -file $file
 }
+
+# Free the wires of the nets that an ECO changes
+# The router's incremental session takes off the wires of every net whose pins change or move, and its detailed
+# route goes on from what is left. Destroying those wires whole as well (odb::dbWire_destroy) left each of the
+# nets open at a cell pin on M1, so the session is left to do it.
+proc router_release_wires {nets} {
+    puts "flow: wires of [llength $nets] nets left to the incremental session"
+}
