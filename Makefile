@@ -341,8 +341,8 @@ ci: $(CI_TARGETS)
 SIGNOFF_STEPS := \
     "$(MAKE) pipe PIPE_OUTLINE=base" \
     "$(MAKE) pipe PIPE_OUTLINE=reduced" \
-    "$(MAKE) top-gds TOP_OUTLINE=base" \
-    "$(MAKE) top-gds TOP_OUTLINE=reduced" \
+    "$(MAKE) top-gds top-eco TOP_OUTLINE=base" \
+    "$(MAKE) top-gds top-eco TOP_OUTLINE=reduced" \
     "signoff run signoff/srh_pipe.toml -j $(THREADS)" \
     "signoff run signoff/srh_pipe.toml -D outline=_reduced -j $(THREADS)" \
     "signoff run signoff/srh_top.toml -j $(THREADS)" \

@@ -9,8 +9,8 @@ outline = ""
 
 [files]
 synth = "build/srh_top/1_synth.v"
-def = "build/srh_top$outline/final.def"
-gds = "build/srh_top$outline/final.gds"
+def = "build/srh_top$outline/eco/final.def"
+gds = "build/srh_top$outline/eco/final.gds"
 
 [[macro]]
 name = "fakeram_256x64"

@@ -5,7 +5,7 @@ TOP_OUTLINE ?= base
 TOP_THREADS ?= $(THREADS)
 
 # Each outline is laid out in a folder of its own from the same netlist
-TOP_BUILD := $(TOP_SYNTH_BUILD)$(if $(filter reduced,$(TOP_OUTLINE)),/reduced)
+TOP_BUILD := $(TOP_SYNTH_BUILD)$(if $(filter reduced,$(TOP_OUTLINE)),_reduced)
 
 TOP_RTL := rtl/srh_top.v rtl/srh_spine_lane.v rtl/srh_reg_port.v rtl/srh_broadcaster.v \
 	rtl/srh_reset_tree.v rtl/srh_sync.v rtl/srh_reset_sync.v rtl/srh_clock_gate.v
@@ -39,7 +39,7 @@ TOP_ENV = BUILD_DIR=$(TOP_BUILD) DESIGN=srh_top OUTLINE=$(TOP_OUTLINE) THREADS=$
 TOP_PNR = env $(TOP_ENV) $(PNR)
 
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-gds top-pictures top-checks top-check-cases top-check-outlines \
-	top-early-netlist
+	top-early-netlist top-eco
 
 # Synthesis
 $(TOP_SYNTH_BUILD)/1_synth.v: $(TOP_RTL) $(TOP_SDC_FUNC) tools/synth_top.tcl $(TOP_VIEWS_STAMP)
@@ -99,6 +99,24 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def flow/top/gds.py
 	@mv -f $@.tmp $@
 	@grep '^gds:' $(TOP_BUILD)/logs/gds.log
 
+# ECO on the routed top, written to a folder of its own
+# The routed database is no prerequisite, so that the ECO never starts the route or rewrites the files that
+# sign-off reads from the base folder.
+TOP_ECO := $(TOP_BUILD)/eco
+
+$(TOP_ECO)/final.odb $(TOP_ECO)/final.def $(TOP_ECO)/final.v &: flow/top/eco.tcl flow/top/setup.tcl flow/top/tree.tcl tools/pnr_top.tcl
+	@test -s $(TOP_BUILD)/final.odb || { echo "top: no routed database $(TOP_BUILD)/final.odb"; exit 1; }
+	@mkdir -p $(TOP_ECO)/logs $(TOP_ECO)/reports
+	env $(TOP_ENV) BUILD_DIR=$(TOP_ECO) ECO_SOURCE=$(TOP_BUILD) $(PNR) -log $(TOP_ECO)/logs/eco.log flow/top/eco.tcl
+
+$(TOP_ECO)/final.gds: $(TOP_ECO)/final.def flow/top/gds.py
+	env FLOW_HOME=$(FLOW_HOME) PIPE_LEF=$(TOP_LEF) PIPE_GDS=$(TOP_PIPE_GDS) \
+		python3 flow/top/gds.py $< $@.tmp > $(TOP_ECO)/logs/gds.log 2>&1 || { tail -20 $(TOP_ECO)/logs/gds.log; exit 1; }
+	@mv -f $@.tmp $@
+	@grep '^gds:' $(TOP_ECO)/logs/gds.log
+
+top-eco: $(TOP_ECO)/final.gds
+
 top-floorplan: $(TOP_BUILD)/4_pdn.odb
 top-place: $(TOP_BUILD)/6_detail_place.odb
 top-cts: $(TOP_BUILD)/7_cts.odb
@@ -153,12 +171,12 @@ top-check-cases: $(TOP_CHECK_DB)
 # West, south and east pins must stand where they stood in the base outline, and north pins in its order.
 TOP_PIN_TABLE := $(TOP_SYNTH_BUILD)/reports/3_pins.table
 
-top-check-outlines: $(TOP_SYNTH_BUILD)/3_pins.odb $(TOP_SYNTH_BUILD)/reduced/3_pins.odb
+top-check-outlines: $(TOP_SYNTH_BUILD)/3_pins.odb $(TOP_SYNTH_BUILD)_reduced/3_pins.odb
 	env CHECK_DB=$(TOP_SYNTH_BUILD)/3_pins.odb CHECK_OUTLINE=base CHECK_TABLE=$(TOP_PIN_TABLE) \
 		$(PNR) scripts/check_pins.tcl
-	env CHECK_DB=$(TOP_SYNTH_BUILD)/reduced/3_pins.odb CHECK_OUTLINE=reduced CHECK_REFERENCE=$(TOP_PIN_TABLE) \
+	env CHECK_DB=$(TOP_SYNTH_BUILD)_reduced/3_pins.odb CHECK_OUTLINE=reduced CHECK_REFERENCE=$(TOP_PIN_TABLE) \
 		$(PNR) scripts/check_pins.tcl
-	@if env CHECK_DB=$(TOP_SYNTH_BUILD)/reduced/3_pins.odb CHECK_OUTLINE=reduced CHECK_REFERENCE=$(TOP_PIN_TABLE) \
+	@if env CHECK_DB=$(TOP_SYNTH_BUILD)_reduced/3_pins.odb CHECK_OUTLINE=reduced CHECK_REFERENCE=$(TOP_PIN_TABLE) \
 		CHECK_EDIT=tests/cases/top_pins_bad.tcl $(PNR) scripts/check_pins.tcl; then \
 		echo "top: check_pins missed moved pins in the reduced outline"; exit 1; \
 		else echo "top: check_pins caught moved pins in the reduced outline"; fi
