@@ -18,8 +18,9 @@ partition GDS                ``build/srh_pipe/final.gds``
 partition abstract           ``build/srh_pipe/views/srh_pipe.lef``
 partition timing             ``build/srh_pipe/views/srh_pipe_{SS,TT,FF}.lib``
 partition netlist            ``build/srh_pipe/final.v``
-top GDS, partitions merged   ``build/srh_top/final.gds``
-top DEF                      ``build/srh_top/final.def``
+top GDS, partitions merged   ``build/srh_top/eco/final.gds``
+top DEF                      ``build/srh_top/eco/final.def``
+top netlist                  ``build/srh_top/eco/final.v``
 constraints                  ``constraints/srh_top.{func,shift}.sdc`` and
                              ``constraints/srh_pipe.{func,shift}.sdc``
 ===========================  ===================================================
@@ -47,7 +48,11 @@ Timing
 ------
 
 Port budgets count from the mean clock arrival at the block's port registers,
-so you need not allow for the block's insertion delay in your own budget.
+so you need not allow for the block's insertion delay in your own budget. That
+insertion delay from the ``clk_core`` pin is about 710 ps at the west pin
+registers and 725 ps at the east ones at SS, against a mean of 658 ps over all
+``clk_core`` registers (``top-route-01``, estimates). The port registers lie
+within 27.4 ps of that mean at SS (``top-eco-01``).
 
 =================  =========  ================================================
 port group         clock      budget outside the block

@@ -81,3 +81,12 @@ tracks, and area is the die's.
      - 15
      - 0
      - 819.50 x 350.46
+   * - ``top-eco-01``
+     - srh_top
+     - ECO on the routed top, sign-off clocks and slack
+     - 0 (worst +4.9)
+     - 0
+     - +11.6 (FF)
+     - n/a
+     - 0
+     - 819.50 x 350.46
