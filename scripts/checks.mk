@@ -10,7 +10,7 @@ checks_macro_options = $(foreach model,$(CHECKS_MACRO_MODELS),--macro-model $(mo
 # Netlists and stitch reports
 # Until the partition is routed, its latest stage netlist stands in for final.v.
 CHECKS_PIPE_NETLIST ?= $(firstword $(wildcard build/srh_pipe/final.v) $(lastword $(sort $(wildcard build/srh_pipe/[0-9]_*.v))))
-CHECKS_TOP_NETLIST ?= build/srh_top/final.v
+CHECKS_TOP_NETLIST ?= build/srh_top/eco/final.v
 CHECKS_PIPE_STITCH ?= build/srh_pipe/logs/stitch.log
 CHECKS_TOP_STITCH ?= build/srh_top/logs/5_stitch.log
 
