@@ -90,3 +90,12 @@ tracks, and area is the die's.
      - n/a
      - 0
      - 819.50 x 350.46
+   * - ``top-signoff-01``
+     - srh_top
+     - full sign-off on the ECO layout (routing, DRC and levels unfinished)
+     - 0
+     - 0
+     - positive at every corner
+     - n/a
+     - not finished
+     - 819.50 x 350.46
