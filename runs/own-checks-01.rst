@@ -27,8 +27,19 @@ unknown for a cycle, no reset, a missing netlist or parasitics file, and an SDC
 without output delays. A reset that is only too short could not be shown to
 fail, because one cycle of reset already clears the partition.
 
-Flat timing of the whole top, with each partition's parasitics read under its
-instance, needs the top's extracted parasitics from its full sign-off run. It
-ran only on a trial netlist from the top's global route, where it found the
-lane 7 retiming path 36.9 ps short before the top's clock tree was balanced to
-the partitions, and was not run on the routed top.
+Flat timing of the whole top (``make flat-timing``) read the ECO netlist with
+the top's parasitics from its full sign-off run and each partition's netlist
+and parasitics under its instance, 3,104 boundary pins in all, and passed in 22
+s:
+
+::
+
+    func  SS  setup wns 0.0 ps  worst setup   17.7 ps  hold 27.2 ps  crossing setup  111.7 hold 103.3
+    func  FF  setup wns 0.0 ps  worst setup  279.5 ps  hold 11.4 ps  crossing setup  531.4 hold  55.6
+    shift SS  setup wns 0.0 ps  worst setup 4035.1 ps  hold 27.2 ps  crossing setup 4319.8 hold 103.3
+    shift FF  setup wns 0.0 ps  worst setup 4509.3 ps  hold 11.4 ps  crossing setup 4648.4 hold  55.6
+
+The worst paths that cross a partition boundary keep 111.7 ps of setup at SS
+and 55.6 ps of hold at FF. Flat timing reads the top's worst setup 12.8 ps
+better than the sign-off's timing of the top by the partitions' views (+4.9
+ps). These figures rest on the SRAMs' typical-only view and are estimates.
