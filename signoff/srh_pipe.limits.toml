@@ -3,8 +3,9 @@
 kind = "block"
 kit = "asap7"
 
-# Ceiling: twice the planned 23,000 cells of one pipe
-cells = 46000
+# Ceiling: twice the 10,500 cells of one pipe at two binding-SID stages
+# (first planned at 23,000, corrected at the first synthesis)
+cells = 21000
 
 # The 3% static IR-drop limit is shared: 1.0% here, 2.0% at the top
 [limits]
@@ -33,3 +34,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Base outline at 52% utilization (185.22 x 125.28 um); the reduced outline is smaller
+[[goal]]
+figure = "die_area_um2"
+max = 23300

@@ -15,10 +15,9 @@ ir_drop_pct = 2.0
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# Macro power for IR analysis at full rate
-[power]
-macro_mw.fakeram_256x128 = 4.0
-macro_mw.fakeram_256x64 = 2.5
+# The SRAMs sit inside the partitions, so their power for IR analysis
+# (4.0 mW a 256x128, 2.5 mW a 256x64 at full rate) is set in the partition's
+# limits, and the top counts each partition with its own run's power.
 
 # Core clock 1.0 GHz in functional mode
 [[timing.clock]]
@@ -69,3 +68,9 @@ min = 8.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 20
+
+# Base outline: eight partitions at 52% utilization, three channels, the
+# spine and the edge strips (819.50 x 350.46 um); the reduced outline is smaller
+[[goal]]
+figure = "die_area_um2"
+max = 288000
