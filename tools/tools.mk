@@ -14,3 +14,6 @@ THREADS ?= 8
 # Synthesis script and equivalence hook
 SYNTH_SCRIPT = tools/synth.tcl
 EQUIV_SCRIPT = tools/equiv.sh
+
+# Global-route overflow in tracks: the total of the router's final congestion table in a stage log
+PNR_OVERFLOW = awk '/Final congestion report/ {table = 1} table && $$1 == "Total" {print $$NF; found = 1; exit} END {exit !found}'
