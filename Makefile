@@ -306,6 +306,7 @@ CI_TARGETS := ci-pipe equiv-pipe pipe-early-def check-selftest
 -include flow/top/top.mk
 include flow/handoff.mk
 include scripts/top_ir.mk
+include scripts/outline.mk
 
 # Layout picture of the routed top after its ECO, committed as runs/srh_top.png (base) and runs/srh_top_reduced.png
 .PHONY: top-picture

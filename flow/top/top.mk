@@ -211,6 +211,7 @@ top-check-cases: $(TOP_CHECK_DB)
 TOP_PIN_TABLE := $(TOP_SYNTH_BUILD)/reports/3_pins.table
 
 top-check-outlines: $(TOP_SYNTH_BUILD)/3_pins.odb $(TOP_SYNTH_BUILD)_reduced/3_pins.odb
+	@mkdir -p $(dir $(TOP_PIN_TABLE))
 	env CHECK_DB=$(TOP_SYNTH_BUILD)/3_pins.odb CHECK_OUTLINE=base CHECK_TABLE=$(TOP_PIN_TABLE) \
 		$(PNR) scripts/check_pins.tcl
 	env CHECK_DB=$(TOP_SYNTH_BUILD)_reduced/3_pins.odb CHECK_OUTLINE=reduced CHECK_REFERENCE=$(TOP_PIN_TABLE) \
