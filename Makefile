@@ -305,7 +305,6 @@ pipe-picture: $(PIPE_BUILD)/final.png
 CI_TARGETS := ci-pipe equiv-pipe pipe-early-def check-selftest
 -include flow/top/top.mk
 include flow/handoff.mk
-include scripts/top_ir.mk
 include scripts/outline.mk
 
 # Layout picture of the routed top after its ECO, committed as runs/srh_top.png (base) and runs/srh_top_reduced.png
@@ -335,6 +334,8 @@ signoff-early-top: $(TOP_SYNTH_BUILD)/1_synth.v
 CI_TARGETS += scan-shift-pipe netlist-xcheck-pipe scan-shift-selftest netlist-xcheck-selftest
 # The top's early run reads the partition's timing views, so the partition is routed first (about a minute).
 CI_TARGETS += signoff-ci-top signoff-ci-pipe signoff-early-pipe pipe signoff-early-top
+# The four-state runs of the bench see faults that hide behind unknown SRAM read data in two-state simulation.
+CI_TARGETS += bench
 
 ci: $(CI_TARGETS)
 
@@ -350,15 +351,12 @@ SIGNOFF_STEPS := \
     "signoff run signoff/srh_pipe.toml -D outline=_reduced -j $(THREADS)" \
     "signoff run signoff/srh_top.toml -j $(THREADS)" \
     "signoff run signoff/srh_top.toml -D outline=_reduced -j $(THREADS)" \
-    "$(MAKE) pipe-check-outline PIPE_OUTLINE=reduced" \
-    "$(MAKE) top-check-outlines" \
-    "$(MAKE) handoff TOP_OUTLINE=base" \
-    "$(MAKE) handoff TOP_OUTLINE=reduced" \
+    "$(MAKE) outline-pins outline-record outline-record-selftest" \
+    "$(MAKE) handoff check-models TOP_OUTLINE=base" \
+    "$(MAKE) handoff check-models TOP_OUTLINE=reduced" \
+    "$(MAKE) handoff-check-sdc-selftest check-models-selftest" \
     "$(MAKE) checks-pipe checks-top checks-selftest" \
-    "$(MAKE) checks-top TOP_OUTLINE=reduced" \
-    "$(MAKE) check-top-ir TOP_OUTLINE=base" \
-    "$(MAKE) check-top-ir TOP_OUTLINE=reduced" \
-    "$(MAKE) check-top-ir-selftest"
+    "$(MAKE) checks-top TOP_OUTLINE=reduced"
 
 .PHONY: signoff
 signoff:

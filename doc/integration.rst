@@ -2,94 +2,264 @@ Integration notes
 =================
 
 Portlaw-SRH is delivered as one hard block, ``srh_top``, with its eight
-``srh_pipe`` partitions already placed inside it. This note gives what you need
-to place it in the chip, to time it against its neighbours, and to bring it up.
+``srh_pipe`` partitions already placed inside it. It comes in two outlines:
+the base outline, and the reduced outline, which gives up a strip at the north
+edge to the deeper-buffer variant of the packet memory manager. Both are built
+from the same RTL, and the reduced one has shorter partitions.
 
-Views
------
+Figures marked as estimates name the run that made them, and the runs are
+listed in the table of runs. Figures that rest on the SRAMs' typical-only view
+are estimates. No port path and no clock path to a port register passes an
+SRAM, so the port timing below does not rest on that view.
+
+Hand-off files
+--------------
 
 ``make handoff TOP_OUTLINE=base`` (or ``reduced``) builds the views of one
-outline from the repository and gathers them, with a ``SHA256SUMS`` file, in
-``build/handoff/OUTLINE/``. Link ``build/`` to a folder outside the checkout
-first.
+outline from the repository and the signed-off layout, and gathers them with a
+``SHA256SUMS`` file in ``build/handoff/OUTLINE/``. It needs the sign-off run of
+that outline's top, whose parasitics it hands on. The build then reads every
+constraint file in a plain OpenROAD session on the hand-off netlist and
+parasitics.
 
-===========================  ===================================================
-view                         file in ``build/handoff/OUTLINE/``
-===========================  ===================================================
-top GDS, partitions merged   ``srh_top.gds``
-top abstract                 ``srh_top.lef`` (supply pins on the M9 straps)
-top timing model             ``srh_top_{SS,TT,FF}.lib``
-top netlist                  ``srh_top.v``
-top parasitics               ``srh_top_{SS,TT,FF}.spef``
-top constraints              ``srh_top.func.sdc``, ``srh_top.shift.sdc``
-partition GDS, abstract      ``srh_pipe.gds``, ``srh_pipe.lef``
-partition timing, netlist    ``srh_pipe_{SS,TT,FF}.lib``, ``srh_pipe.v``
-partition parasitics         ``srh_pipe_{SS,TT,FF}.spef``
-===========================  ===================================================
-
-Each timing model is written in a session with its corner alone and from
-constraints without port drivers, so the FF model holds the fast
-clock-to-output (about 0.54 of the SS model's). The top's models leave out
-the exceptions between ``clk_reg`` and ``clk_core``, which stay inside the
-block. The constraints source the sign-off command's clock-arrival helper
-(``/opt/signoff/sdc.tcl``) for their port budgets, so a timer that reads them
-must have it, or you set the budgets from the figures below. The single set of
-extraction rules serves every corner, so the three SPEF files of a level
-differ only in a few resistor splits.
+==================================  ===========================================
+file                                content
+==================================  ===========================================
+``srh_top.gds``                     top layout with the partitions merged
+``srh_top.lef``                     top abstract, supply pins on the M9 straps
+``srh_top.v``                       top netlist
+``srh_top_{SS,TT,FF}.lib``          top timing model, one corner a file
+``srh_top_{SS,TT,FF}.spef``         top parasitics from sign-off
+``srh_top_{SS,TT,FF}.func.sdc``     mission-mode constraints, one corner a file
+``srh_top_{SS,TT,FF}.shift.sdc``    scan-shift constraints, one corner a file
+``srh_pipe.gds``, ``srh_pipe.lef``  partition layout and abstract
+``srh_pipe.v``                      partition netlist
+``srh_pipe_{SS,TT,FF}.lib``         partition timing model
+``srh_pipe_{SS,TT,FF}.spef``        partition parasitics
+``SHA256SUMS``                      hash of every file above
+==================================  ===========================================
 
 The SRAMs are the kit's ``fakeram_256x64`` and ``fakeram_256x128``. They have
-no GDS and a typical timing view only, so they are black boxes in the GDS and
-every timing figure that passes through them is an estimate with a 10% derate.
+no layout of their own and a typical timing view only, so they stay black
+boxes in the GDS and take a 10% derate in timing.
 
 Outline and pins
 ----------------
 
-The base outline is 819.50 x 350.46 um. The reduced outline, for the
-deeper-buffer variant of the packet memory manager, is 819.50 x 332.64 um and
-gives up the strip at the north edge. Descriptor pins on the west edge and
-stack pins on the east edge lie between y = 0 and 332.46 um, in pipe order,
-and keep their exact positions in both outlines. The clock, reset and
-scan pins on the south edge keep theirs too. The register port's pins on the
-north edge keep their order and move down with the edge.
+==================  ======================  ======================
+item                base outline            reduced outline
+==================  ======================  ======================
+die                 819.50 x 350.46 um      819.50 x 332.64 um
+signal pins         3,180                   3,180
+block routing       M1 to M7                M1 to M7
+power grid          M8 and M9 over the die  M8 and M9 over the die
+==================  ======================  ======================
 
-Pins are on M4 and M6 on the west and east edges. The block routes signals on
-M1 to M7. M8 and M9 carry its power grid, and you connect to it at the bumps
-listed in the specification, section Power.
+Pins stand on the die edge in both outlines as follows. West and east
+positions are y, south and north positions are x, in um from the die's
+lower-left corner.
 
-Timing
+======  =================================  =====  ==========  ===============
+edge    ports                              pins   layers      span
+======  =================================  =====  ==========  ===============
+west    ``desc_valid``, ``desc_data``      776    M4, M6      y 0.20 to 332.24
+east    ``stack_*``                        2,168  M4, M6      y 0.06 to 332.37
+south   ``clk_core``, ``clk_reg``,         5      M3, M5      x 409.55 to
+        ``rst_core_n``, ``rst_reg_n``,                        409.83
+        ``scan_en``
+south   ``scan_in``, ``scan_out``          140    M3, M5      x 212.16 to
+                                                              607.21
+north   ``reg_*``                          91     M3, M5      x 406.45 to
+                                                              412.93
+======  =================================  =====  ==========  ===============
+
+Descriptor and stack pins are in pipe order from south to north, pipes 0 to 3
+below the spine's centre line and 4 to 7 above it. ``clk_core`` is 0.06 um from
+the middle of the south edge. The north pins lie on y = 350.46 um in the base
+outline and on y = 332.64 um in the reduced one.
+
+The reduced outline keeps the three other edges of the base outline. The pin
+check of both ECO layouts (``scripts/check_pins.tcl``, as ``make
+top-check-outlines`` runs it, recorded in ``handoff-01``) found every west,
+south and east pin of the reduced outline at the base position and layer, and
+the 91 north pins in the base order at the same x.
+
+Power
+-----
+
+The block has one supply, ``VDD`` and ``VSS``, at 0.63 V at SS, 0.70 V at TT
+and 0.77 V at FF. You feed it from bumps of 16 um on a 50 um grid over the M9
+straps: ``VDD`` bumps on the grid centred on the die, and ``VSS`` bumps on the
+same grid moved by 25 um in x and in y. Bumps whose pad would reach past the die
+edge are left out.
+
+=======================  =====================  =====================
+figure                   base outline           reduced outline
+=======================  =====================  =====================
+bumps per rail           112                    96
+power at full rate (TT)  496 mW, estimate       496 mW, estimate
+                         (``top-ir-01``)        (``top-ir-01``)
+partition power (TT)     58.6 mW each,          58.6 mW each,
+                         estimate               estimate
+                         (``pipe-signoff-01``)  (``pipe-signoff-01``)
+partition IR drop        0.43% of its 1.0%,     0.43% of its 1.0%,
+                         estimate               estimate
+                         (``pipe-signoff-01``)  (``pipe-signoff-01``)
+top IR drop, worst rail  1.31% of its 2.0%,     1.95% of its 2.0%,
+                         estimate               estimate
+                         (``top-ir-01``)        (``top-ir-01``)
+=======================  =====================  =====================
+
+The full-rate power is the partitions' power at the sustained workload of the
+testbench plus 27 mW for the spine at an assumed input activity of 0.5. The
+partitions' figures are sign-off's and rest on the SRAMs' typical-only view.
+The top's IR drop above is the project's own static estimate from the bump
+points.
+The static drop limit of 3% is shared between the levels, so a partition's
+drop comes on top of the top's.
+
+**Placeholder:** the top's static IR drop from sign-off is not yet measured in
+either outline. Its figure for each outline goes here once sign-off's power and
+IR checks run on the top.
+
+Clocks
 ------
 
+``clk_core`` runs at 1.0 GHz in mission mode and ``clk_reg`` at 100 MHz, and
+both run at 100 MHz in scan shift. The two clocks are asynchronous and the
+block holds its own synchronizers, so you need no relation between them.
+
+Each clock's insertion delay below is the mean clock arrival from which the
+port budgets count, as sign-off measures it from the clock edge with the pin
+driven by a ``BUFx2_ASAP7_75t_R``. The skew is the largest
+distance of a port register from that mean. Both come from the sign-off runs ``top-signoff-02`` (base) and
+``top-reduced-01`` (reduced), and are the same in both modes.
+
+=========  ======  =================  =================  =================  =================
+clock      corner  base insertion     base skew          reduced insertion  reduced skew
+=========  ======  =================  =================  =================  =================
+clk_core   SS      657.3 ps           27.4 ps            612.8 ps           37.8 ps
+clk_core   TT      471.8 ps           24.1 ps            436.3 ps           31.0 ps
+clk_core   FF      365.7 ps           21.4 ps            335.4 ps           28.2 ps
+clk_reg    SS      362.8 ps           12.4 ps            366.1 ps           17.6 ps
+clk_reg    TT      256.7 ps           9.9 ps             257.5 ps           13.6 ps
+clk_reg    FF      197.3 ps           8.3 ps             195.8 ps           11.5 ps
+=========  ======  =================  =================  =================  =================
+
+Port timing
+-----------
+
 Port budgets count from the mean clock arrival at the block's port registers,
-so you need not allow for the block's insertion delay in your own budget. That
-mean is 657 ps from the ``clk_core`` pin at SS in the base outline and 613 ps
-in the reduced one, and every port register lies within 27.4 ps (base) or
-37.8 ps (reduced) of it (``top-signoff-02``, ``top-reduced-01``, estimates).
+so the block's insertion delay is not charged to your side of the budget.
 
-=================  =========  ================================================
+=================  =========  ====================================
 port group         clock      budget outside the block
-=================  =========  ================================================
-``desc_*``         clk_core   450 ps input delay
-``stack_*``        clk_core   400 ps output delay
-``reg_*``          clk_reg    5 ns each way
-=================  =========  ================================================
+=================  =========  ====================================
+``desc_*``         clk_core   450 ps input delay, 0 ps minimum
+``stack_*``        clk_core   400 ps output delay, 0 ps minimum
+``reg_*``          clk_reg    5 ns each way, 0 ps minimum
+``scan_*``         clk_core   100 ps each way in mission mode,
+                              5 ns in scan shift (chain 69 on
+                              clk_reg: 1 ns and 5 ns)
+=================  =========  ====================================
 
-Sign-off times every input as driven by a ``BUFx2_ASAP7_75t_R`` with a
-minimum input delay of 0. The timing models are written without that driver,
-and in them the reduced outline's ``reg_wdata[21]`` input misses hold by about
-5 ps at FF (``u_reg_port.req_wdata[21]``, whose clock arrives 62 ps after the
-mean). Give the register port inputs at least that drive, or 5 ps of minimum
-input delay, in the reduced outline.
+In the hand-off constraints each budget is resolved into a plain figure that
+counts from the clock's edge at the driver of the block's clock pin, with the
+clocks propagated through the block's tree. An input's ``-max`` figure is its
+budget plus the late arrival at the reference register (the register nearest
+the mean), and its ``-min`` figure is its budget plus the early
+arrival. An output's figures subtract the same arrivals. Each file names its
+reference registers and the layout it was resolved on. The mission-mode
+figures that ``handoff-01`` resolved are below.
 
-The two clocks are asynchronous, and the block holds its own synchronizers.
-The reset pins are asynchronous. Each must be held low for 40 ns with both
-clocks running, as the specification's section Resets states.
+=======  ======  ====================  ====================  ====================  ====================
+outline  corner  ``desc_*`` in max /   ``stack_*`` out max   ``reg_*`` in max /    ``reg_*`` out max /
+                 min (ps)              / min (ps)            min (ps)              min (ps)
+=======  ======  ====================  ====================  ====================  ====================
+base     SS      1156.0 / 608.6        -306.0 / -608.6       5395.1 / 341.4        4604.9 / -341.4
+base     TT      958.1 / 435.5         -108.1 / -435.5       5279.8 / 242.4        4720.2 / -242.4
+base     FF      843.2 / 338.3         6.8 / -338.3          5214.8 / 186.5        4785.2 / -186.5
+reduced  SS      1105.4 / 570.2        -255.4 / -570.2       5393.7 / 342.1        4606.3 / -342.1
+reduced  TT      916.1 / 406.4         -66.1 / -406.4        5275.5 / 239.7        4724.5 / -239.7
+reduced  FF      808.0 / 312.8         42.0 / -312.8         5208.6 / 182.1        4791.4 / -182.1
+=======  ======  ====================  ====================  ====================  ====================
 
-Bring-up
---------
+Read the constraints of the corner that you time. The figures hold only for
+the layout that the file names, so take the constraints, models and
+parasitics from one hand-off folder. In a plain OpenROAD session the hand-off
+netlist, parasitics and mission-mode constraints give sign-off's worst setup
+and hold slack at every corner (``handoff-01``). In scan shift the timer
+passes no clock through a clock gate whose test enable is held at 1, so it
+leaves the gated registers untimed there, while sign-off times them.
 
-After both resets, every pipe is disabled and returns "no policy". Write each
-pipe's tables through the staging register and ``COMMIT`` (or broadcast them
-to all pipes at address field 15), write ``BSID``, then set
-``CONTROL.ENABLE``. Register writes take idle descriptor slots, so the
-configuration of a pipe that receives a descriptor in every cycle waits until
-the stream pauses.
+The timing models are written one corner a session from sign-off's parasitics,
+with the port drivers left out. They hold the block's own 5% derates in their
+check arcs, and their delay arcs take your derate like any cell's, so you time
+them with the constraints' derates. Each port group's worst slack in the models
+lies within 12 ps of sign-off's either way (the specification, section Hand-off
+views), and ``make check-models`` checks that on each outline. The models fold
+the clock tree into the reset pins' recovery arcs, so their reset figures are
+optimistic against the bound that the block meets inside. The reset pins need
+nothing from you but their assertion length.
+
+Every input holds at FF with the ``-min`` figures of the constraints and no
+driving cell, so you need no driver or delay of your own on any input for
+hold. The bounds on the crossings between the two clocks stay inside the
+block, and the models leave them out.
+
+Resets and bring-up
+-------------------
+
+Both resets are active low and asynchronous at the pins. Hold each low for at
+least 40 ns with both clocks running. The block releases each reset through its
+own synchronizer, so you may release them in any order and at any time
+relative to the clocks. ``stack_valid`` and ``reg_ack`` fall as soon as their
+domain's reset is asserted, even with the clock stopped.
+
+After the release of ``rst_core_n`` the first descriptor accepted is the one
+sampled on the sixth ``clk_core`` edge that sees the pin high, and the first
+register request is taken on the third ``clk_reg`` edge that sees it high.
+After the release of ``rst_reg_n`` a request is taken from the third
+``clk_reg`` edge. The specification, section Resets, states what each reset
+does to traffic in flight.
+
+After both resets every pipe is disabled and returns "no policy" for every
+descriptor. To bring a pipe up:
+
+#. Write each of its table rows through the staging register and ``COMMIT``,
+   or broadcast them to all pipes with ``reg_addr[23:20]`` = 15.
+#. Write ``BSID``.
+#. Set ``CONTROL.ENABLE``.
+
+Register writes take idle descriptor slots, so the configuration of a pipe
+that receives a descriptor in every cycle waits until the stream pauses.
+
+Registers
+---------
+
+The register port, its four-phase handshake, the address map and every
+register are described in the interface description, sections Register port
+and Address map. The outcomes where a register operation and descriptors meet
+are in its section Where requests meet.
+
+Scan
+----
+
+Every flip-flop but those of the synchronizers is on a scan chain. ``scan_en``
+at 1 shifts and opens every clock gate through its test enable. Each chain
+stays in one clock domain, and a chain may invert data between cells, because
+ASAP7's scan flip-flop has only an inverted output. The chains are the same in
+both outlines.
+
+=============  ==========  ====================================  ===========
+chains         clock       place                                 flip-flops
+=============  ==========  ====================================  ===========
+8p to 8p+7     clk_core    pipe ``p``, 8 chains each             343 or 344
+                                                                 (2,750 a pipe)
+64 to 68       clk_core    spine                                 1,217 and
+                                                                 4 x 1,218
+69             clk_reg     spine, register half of the port      95
+=============  ==========  ====================================  ===========
+
+The longest chain holds 1,218 flip-flops, so one load takes 1,218 shift cycles
+(12.2 us at 100 MHz). In all, 28,184 flip-flops are on the 70 chains.

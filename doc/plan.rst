@@ -455,6 +455,44 @@ timing exceptions are the crossing between ``clk_reg`` and ``clk_core`` and the
 asynchronous reset pins, each bounded by a maximum delay with no hold check.
 There is no multicycle path.
 
+Hand-off views
+~~~~~~~~~~~~~~
+
+The hand-off carries constraints in which every port budget is a plain number
+for one mode and corner, resolved on the layout as sign-off's timer reads the
+committed constraints. An input budget adds the late arrival at the reference
+register to its ``-max`` figure and the early arrival to its ``-min`` figure,
+and an output budget subtracts them. The top's timing models and the
+constraints are made from sign-off's own parasitics of the same layout.
+
+Timed with those constraints, each port group's worst setup and hold slack in
+a model must lie within 12 ps of sign-off's figure, either way, at every
+corner. The bound follows from what a model cannot hold:
+
+* Driver. Sign-off drives every input, the clock ports too, with a
+  ``BUFx2_ASAP7_75t_R`` into the port's routed net. A model holds that net as
+  a lumped pin capacitance, so in a session with the model the driver sees no
+  wire. At ``clk_core`` at SS the driver then takes 42.9 ps late and 37.1 ps
+  early, against 53.9 ps and 46.5 ps in sign-off, and every arc of the clock
+  moves with it, less what the model's tables take back through the clock's
+  slew. A data input's first cell stands at its pin, so its driver differs by
+  under 1 ps. This gives up to 11 ps either way.
+* OCV derates. The model's check arcs hold the block's clock and data paths
+  with the 5% derates applied inside it, and its delay arcs are written
+  without them and take the timer's derate as a cell's would. Sign-off derates
+  the same paths stage by stage with the same factors, so the derates add only
+  5% of the driver's error, under 1 ps.
+* SRAMs. Every port is registered in the spine, and the scan ports reach the
+  partitions' first and last flip-flops only, so no port path passes an SRAM.
+  Their typical-only view and its 10% derate add nothing at the ports.
+
+The reset pins are bounded by a maximum delay that ignores clock latency,
+which a model cannot express, because its recovery arcs fold in the clock
+tree. Their figures are reported and left out of the bound. A model must also
+hold every input at FF with a minimum input delay of 0 from the reference
+register and no driving cell on the data inputs, so that the block needs no
+drive or delay from the chip for hold.
+
 Power
 ~~~~~
 

@@ -42,20 +42,17 @@ if {$dropped == 0} {
     error "the constraints have no set_driving_cell line to leave out"
 }
 
-# Read the constraints before extracting
+# Read the constraints before the parasitics
 # The SDC measures clock arrivals for its port budgets as it is read, and the timer then keeps the wire models
-# it has. Parasitics extracted first would therefore lack the SDC's port loads.
+# it has. Parasitics read first would therefore lack the SDC's port loads.
 set ::clock_tree_built 1
 read_sdc $view_sdc
 
-# Extract the routed wires
-set_top_wires
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -for_timing
+# Read sign-off's parasitics of the corner
+# They go into the hand-off as they are, so that the model and the parasitics beside it agree with sign-off.
+read_spef $::env(VIEW_SPEF)
 
-# Write the timing model and the parasitics it was made from
+# Write the timing model
 report_corners views_$process $view
 write_timing_model -library_name ${design}_$process -cell_name $design $build_dir/${design}_$process.lib
 puts "flow: wrote ${design}_$process.lib"
-write_spef $build_dir/${design}_$process.spef
-puts "flow: wrote ${design}_$process.spef"
