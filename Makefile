@@ -340,29 +340,48 @@ CI_TARGETS += bench
 ci: $(CI_TARGETS)
 
 # Full sign-off
-# Rebuilds every level in both outlines from the checkout, runs the sign-off command on each, then the own
-# checks. Every step runs even when one before it fails, and the target fails at the end if any did.
-SIGNOFF_STEPS := \
+# Rebuilds every level in both outlines from the checkout, runs the sign-off command on each with --record, then
+# the own checks. The two outlines run side by side once the partitions and the top's netlist are built, and in
+# each the partition's run comes before the top's, which reads it. Every step runs even when one before it fails,
+# and the target fails at the end if any did.
+SIGNOFF_THREADS ?= 6
+
+SIGNOFF_FIRST_STEPS := \
     "$(MAKE) pipe PIPE_OUTLINE=base" \
     "$(MAKE) pipe PIPE_OUTLINE=reduced" \
-    "$(MAKE) top-gds top-eco top-power-sources TOP_OUTLINE=base" \
-    "$(MAKE) top-gds top-eco top-power-sources TOP_OUTLINE=reduced" \
-    "signoff run signoff/srh_pipe.toml -j $(THREADS)" \
-    "signoff run signoff/srh_pipe.toml -D outline=_reduced -j $(THREADS)" \
-    "signoff run signoff/srh_top.toml -j $(THREADS)" \
-    "signoff run signoff/srh_top.toml -D outline=_reduced -j $(THREADS)" \
+    "$(MAKE) top-synth"
+
+# Arguments: the outline and its sign-off variables
+signoff_outline_steps = \
+    "$(MAKE) top-gds top-eco top-power-sources TOP_OUTLINE=$(1)" \
+    "signoff run signoff/srh_pipe.toml $(2) --record -j $(SIGNOFF_THREADS)" \
+    "signoff run signoff/srh_top.toml $(2) --record -j $(SIGNOFF_THREADS)" \
+    "$(MAKE) handoff check-models TOP_OUTLINE=$(1)"
+
+SIGNOFF_LAST_STEPS := \
     "$(MAKE) outline-pins outline-record outline-record-selftest" \
-    "$(MAKE) handoff check-models TOP_OUTLINE=base" \
-    "$(MAKE) handoff check-models TOP_OUTLINE=reduced" \
     "$(MAKE) handoff-check-sdc-selftest check-models-selftest" \
     "$(MAKE) checks-pipe checks-top checks-selftest" \
     "$(MAKE) checks-top TOP_OUTLINE=reduced"
 
-.PHONY: signoff
+# Run steps in order, each whatever the one before gave
+run_steps = failed=0; \
+    for step in $(1); do \
+        echo "signoff: $$step"; \
+        bash -c "$$step" || { echo "signoff: FAILED $$step"; failed=1; }; \
+    done; \
+    test $$failed = 0
+
+.PHONY: signoff signoff-outline-base signoff-outline-reduced
+signoff-outline-base:
+	@$(call run_steps,$(call signoff_outline_steps,base,))
+
+signoff-outline-reduced:
+	@$(call run_steps,$(call signoff_outline_steps,reduced,-D outline=_reduced))
+
 signoff:
 	@failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	    echo "signoff: $$step"; \
-	    bash -c "$$step" || { echo "signoff: FAILED $$step"; failed=1; }; \
-	done; \
+	( $(call run_steps,$(SIGNOFF_FIRST_STEPS)) ) || failed=1; \
+	$(MAKE) --no-print-directory -j 2 signoff-outline-base signoff-outline-reduced || failed=1; \
+	( $(call run_steps,$(SIGNOFF_LAST_STEPS)) ) || failed=1; \
 	if [ $$failed = 0 ]; then echo "signoff: every step passed"; else echo "signoff: some steps failed"; exit 1; fi

@@ -31,9 +31,9 @@ pipe_view_files = $(1)/views/srh_pipe.lef $(foreach corner,SS TT FF,$(1)/views/s
 define top_views
 $(1)/views.sum: FORCE
 	@mkdir -p $$(@D)
-	@sha256sum $(call pipe_view_files,$(2)) > $$@.new || { rm -f $$@.new; echo "top: partition views missing in $(2)"; exit 1; }
-	@if cmp -s $$@.new $$@; then rm -f $$@.new; else cp $(call pipe_view_files,$(2)) $$(@D)/ && \
-		mv -f $$@.new $$@ && echo "top: took new partition views from $(2)"; fi
+	@new=$$@.$$$$$$$$; sha256sum $(call pipe_view_files,$(2)) > $$$$new || { rm -f $$$$new; echo "top: partition views missing in $(2)"; exit 1; }; \
+	if cmp -s $$$$new $$@; then rm -f $$$$new; else cp $(call pipe_view_files,$(2)) $$(@D)/ && \
+		mv -f $$$$new $$@ && echo "top: took new partition views from $(2)"; fi
 endef
 $(eval $(call top_views,$(TOP_VIEWS),$(TOP_PIPE_BUILD)))
 ifneq ($(TOP_VIEWS),$(TOP_SYNTH_VIEWS))
@@ -74,8 +74,8 @@ $(TOP_BUILD)/%: THREADS = $(TOP_THREADS)
 TOP_SYNTH_INPUTS := $(TOP_RTL) $(TOP_SDC_FUNC) tools/synth_top.tcl $(TOP_SYNTH_VIEWS)/views.sum
 $(TOP_SYNTH_BUILD)/stamps/synth.sum: $(TOP_SYNTH_INPUTS) FORCE
 	@mkdir -p $(@D)
-	@{ echo 'synth'; sha256sum $(TOP_SYNTH_INPUTS); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "stamp: top synth inputs changed"; fi
+	@new=$@.$$$$; { echo 'synth'; sha256sum $(TOP_SYNTH_INPUTS); } | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; echo "stamp: top synth inputs changed"; fi
 $(TOP_SYNTH_BUILD)/1_synth.v: $(TOP_SYNTH_BUILD)/stamps/synth.sum
 	@mkdir -p $(TOP_SYNTH_BUILD)/reports
 	env SYNTH_TOP=srh_top SYNTH_NETLIST=$@ SYNTH_REPORTS=$(TOP_SYNTH_BUILD)/reports THREADS=$(TOP_THREADS) \
