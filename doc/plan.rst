@@ -505,6 +505,14 @@ its supply pins on M6. The top has rails in the spine and strips, M7 straps,
 and M8 and M9 straps over the whole die that reach down to every partition's M6
 pins. The top is fed from bumps of 16 um on a 50 um grid: VDD bumps on the grid
 centred on the die, and VSS bumps on the same grid moved by 25 um in x and in y.
-Each bump feeds its rail at points every 2 um along the M9 strap under its pad,
-and these points are the sign-off's supply sources. Bumps whose pad would reach
-past the die edge are left out.
+Bumps whose pad would reach past the die edge are left out.
+
+The M8 and M9 straps are 2.0 um wide, the layers' widest, at a pitch of 50/7 um
+(7.14 um) for each rail, with the VSS straps half a pitch from the VDD straps.
+Because the pitch divides the bump pitch an odd number of times, the VSS bumps,
+half a bump pitch away, also stand over straps of their own rail, and every pad
+covers three straps of its rail. Each bump feeds its rail at points every 2 um
+along each of those three straps, and these points are the sign-off's supply
+sources. About 94% of the top's current is drawn by the partitions, about 84 mA
+each, through their M6 pins, so the drop at the top is set by how well the M8
+and M9 mesh spreads the bumps' current over the partitions.

@@ -26,11 +26,13 @@ set vdd_x [expr {$centre_x - $bump_pitch / 4}]
 set vdd_y [expr {$centre_y - $bump_pitch / 4}]
 
 # Size M8 and M9 straps to the bumps
-# A strap pitch of a fifth of the bump pitch puts a strap of each rail under the middle of each of its pads.
-set strap_pitch [expr {$bump_pitch / 5}]
-set strap_width 1.6
-set vdd_strap_x [expr {fmod($vdd_x, $strap_pitch) - $strap_width / 2}]
-set vdd_strap_y [expr {fmod($vdd_y, $strap_pitch) - $strap_width / 2}]
+# The strap pitch is the bump pitch over an odd number, so that the VSS bumps, half a pitch away, also stand over
+# straps of their own rail, and every 16 um pad covers three straps of its rail. The straps take the layers'
+# largest width. One strap under each pad read 2.3% of drop in sign-off on the reduced outline.
+set strap_pitch [expr {$bump_pitch / 7}]
+set strap_width 2.0
+set vdd_strap_x [expr {fmod($vdd_x, $strap_pitch)}]
+set vdd_strap_y [expr {fmod($vdd_y, $strap_pitch)}]
 set strap_spacing [expr {$strap_pitch / 2 - $strap_width}]
 
 # Core grid
@@ -57,7 +59,8 @@ add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 pdngen -failed_via_report $build_dir/reports/pdn_failed_vias.rpt
 
 # Write the feed points for the IR-drop analysis
-# Each bump feeds its rail at points every 2 um along the M9 strap under its pad.
+# Each bump feeds its rail at points every 2 um along each of its rail's M9 straps under the pad.
+set pad_straps [expr {int(floor($bump_pad / 2 / $strap_pitch))}]
 set sources {VDD {} VSS {}}
 for {set column -20} {$column <= 20} {incr column} {
     for {set row -10} {$row <= 10} {incr row} {
@@ -66,8 +69,11 @@ for {set column -20} {$column <= 20} {incr column} {
             set y [expr {$vdd_y + ($row + $shift) * $bump_pitch}]
             if {$x < $bump_pad / 2 || $x > $die_width - $bump_pad / 2} continue
             if {$y < $bump_pad / 2 || $y > $die_height - $bump_pad / 2} continue
-            for {set point [expr {-$bump_pad / 2 + 1}]} {$point <= $bump_pad / 2 - 1} {set point [expr {$point + 2}]} {
-                dict lappend sources $net [format {["M9", %.3f, %.3f]} $x [expr {$y + $point}]]
+            for {set strap -$pad_straps} {$strap <= $pad_straps} {incr strap} {
+                set strap_x [expr {$x + $strap * $strap_pitch}]
+                for {set point [expr {-$bump_pad / 2 + 1}]} {$point <= $bump_pad / 2 - 1} {set point [expr {$point + 2}]} {
+                    dict lappend sources $net [format {["M9", %.3f, %.3f]} $strap_x [expr {$y + $point}]]
+                }
             }
         }
     }
