@@ -1,11 +1,12 @@
 # Top clock tree and timing repair
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] layout_constraints.tcl]
 source [file join [file dirname [info script]] tree.tcl]
 
 set corners {slow fast}
 open_top_stage 6_detail_place $corners
-read_sdc $::env(SDC_FUNC)
+read_top_constraints
 set_top_wires
 set_top_repair
 set block [ord::get_db_block]
@@ -29,10 +30,62 @@ puts "flow: clock tree targets skew $skew_target ps, insertion delay about $late
 # Read the constraints again behind the tree
 # Port budgets now count from the mean clock arrival at the port registers.
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
+read_top_constraints
 estimate_parasitics -placement
 report_corners 7_cts_tree $corners
 report_top_tree 7_cts_tree $corners
+
+# Size each lane's clock gates and the root buffers below them by their load
+# The gates come from the netlist as ICGx1, and the tree builder keeps that size however much wire and tree it
+# hangs on them: lane 3's east gate took 90 ps at a 95 ps slew into its root buffer, which made all 271 east pin
+# registers of that lane late. Each gate, then each buffer down its single-fanout branch to the first that fans out,
+# takes the smallest size of its family whose output slew at the slow corner stays within the aim. The turn
+# repeaters that global placement put on some gate outputs are dont_touch and keep their size.
+set gate_slew_aim 30
+set clock_families {
+    ICG {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+    BUF {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f}
+}
+
+proc size_by_load {inst aim} {
+    global clock_families
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^([A-Z]+)(x[0-9a-z]+)_(ASAP7_75t_\w+)$} $master -> family size flavour]} { return }
+    if {![dict exists $clock_families $family] || [$inst isDoNotTouch]} return
+    set output [get_pins [string map {\\ ""} $name]/[expr {$family eq "ICG" ? "GCLK" : "Y"}]]
+    set sizes [dict get $clock_families $family]
+    set start [lsearch -exact $sizes $family$size]
+    set chosen $master
+    foreach next [lrange $sizes [expr {$start + 1}] end] {
+        if {[get_property $output slew_max_rise] <= $aim} break
+        set chosen ${next}_$flavour
+        replace_cell $name $chosen
+    }
+    if {$chosen ne $master} {
+        puts [format "flow: sized %s from %s to %s, slew %.1f ps" $name $master $chosen [get_property $output slew_max_rise]]
+    }
+}
+
+foreach gate [$block getInsts] {
+    if {![string match u_lane* [$gate getName]] || ![string match ICG* [[$gate getMaster] getName]]} continue
+    size_by_load $gate $gate_slew_aim
+    set net [[$gate findITerm GCLK] getNet]
+    while {$net ne "NULL"} {
+        set buffers [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] &&
+            [string match BUF* [[[$iterm getInst] getMaster] getName]] ? [$iterm getInst] : [continue]}}]
+        foreach buffer $buffers {
+            size_by_load $buffer $gate_slew_aim
+        }
+        if {[llength $buffers] != 1 || [llength [$net getITerms]] != 2} break
+        set net [[[lindex $buffers 0] findITerm Y] getNet]
+        if {[llength [$net getITerms]] > 2} {
+            break
+        }
+    }
+}
+report_corners 7_cts_sized $corners
+report_top_tree 7_cts_sized $corners
 
 # Repair setup at both corners
 repair_top_design

@@ -1,6 +1,7 @@
 # Top port-register skew ECO
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] layout_constraints.tcl]
 source [file join [file dirname [info script]] tree.tcl]
 
 # Read the routed top at both corners
@@ -15,82 +16,12 @@ set block [ord::get_db_block]
 # Read the SDC ahead of the extraction. Its port budgets ask for clock arrivals, after which the timer keeps the
 # wire models it holds, so parasitics loaded earlier would miss the SDC's port loads.
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
+read_top_constraints
 set_top_wires
 set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics -for_timing
 
-# Instance name without escapes, the key of every table below
-proc instance_name {pin} {
-    return [string map {\\ ""} [get_full_name [$pin instance]]]
-}
-
-# Registers on the port paths of the core clock
-proc find_port_registers {} {
-    set pins [concat [get_fanout -from [get_ports {desc_* reg_*}] -endpoints_only -flat] \
-        [get_fanin -to [get_ports {stack_* reg_*}] -startpoints_only -flat]]
-    set names {}
-    foreach pin $pins {
-        if {[$pin is_top_level_port]} continue
-        set name [instance_name $pin]
-        set inst [[ord::get_db_block] findInst $name]
-        if {$inst ne "NULL" && [is_flop $inst]} {
-            dict set names $name 1
-        }
-    }
-    return [dict keys $names]
-}
-
-# Clock arrival of every core register, midway between early and late, in ps
-# This is sign-off's measure from its own SDC helper, whose form depends on the timer that reads the SDC.
-proc core_arrivals {} {
-    set arrivals {}
-    if {[info commands ::clock_arrival::sinks] ne ""} {
-        dict for {corner pins} [::clock_arrival::sinks clk_core] {
-            dict for {pin time} $pins {
-                dict set arrivals [instance_name $pin] $corner $time
-            }
-        }
-    } else {
-        lassign [::clock_arrival::measure clk_core] name pins
-        dict for {pin times} $pins {
-            dict for {corner time} $times {
-                dict set arrivals [instance_name $pin] $corner [expr {1e12 * $time}]
-            }
-        }
-    }
-    return $arrivals
-}
-
-# Offset of each port register from the mean of all core registers, the worst at each corner
-# The mean is taken over every register of the clock, as sign-off takes it, not over the port registers alone.
-proc measure_port_skew {registers} {
-    set arrivals [core_arrivals]
-    set sums {}
-    dict for {register times} $arrivals {
-        dict for {corner time} $times {
-            dict incr counts $corner
-            dict set sums $corner [expr {[dict exists $sums $corner] ? [dict get $sums $corner] + $time : $time}]
-        }
-    }
-    set means [dict map {corner sum} $sums {expr {$sum / [dict get $counts $corner]}}]
-    set worst {}
-    set offsets {}
-    foreach register $registers {
-        if {![dict exists $arrivals $register]} continue
-        set offset 0
-        dict for {corner time} [dict get $arrivals $register] {
-            set gap [expr {abs($time - [dict get $means $corner])}]
-            set offset [expr {max($offset, $gap)}]
-            if {![dict exists $worst $corner] || $gap > [lindex [dict get $worst $corner] 0]} {
-                dict set worst $corner [list $gap $register $time [dict get $means $corner]]
-            }
-        }
-        dict set offsets $register $offset
-    }
-    return [list $offsets $worst]
-}
-
+# Port skew at each corner, and the registers over the target at any of them
 proc report_port_skew {label registers target} {
     lassign [measure_port_skew $registers] offsets worst
     set over [llength [lmap {register offset} $offsets {expr {$offset > $target ? 1 : [continue]}}]]
@@ -170,9 +101,10 @@ proc group_worst {members} {
 }
 
 # Resize the gate or the buffers shared by the whole group, one step at a time
-# A group can arrive early or late, so each shared cell is tried one size up and one down. Each step keeps the
-# size that pulls the group in most, and stops once the group is inside the target or
-# setup or hold would go below zero. The group's own registers move together, so paths inside it keep their slack.
+# A group can arrive early or late, so each shared cell is tried one size up and one down, save the dont_touch
+# turn repeaters from global placement. Each step keeps the size that pulls the group in most, and stops once the
+# group is inside the target or setup or hold would go below zero. The group's own registers move together, so
+# paths inside it keep their slack.
 set resized {}
 dict for {gate members} $groups {
     set shared [lindex $members 0 1]
@@ -186,6 +118,7 @@ dict for {gate members} $groups {
         set best {}
         foreach name $shared {
             set inst [$block findInst $name]
+            if {[$inst isDoNotTouch]} continue
             set original [[$inst getMaster] getName]
             foreach step {1 -1} {
                 set next [next_size $inst $step]
@@ -214,6 +147,27 @@ dict for {gate members} $groups {
 }
 set offsets [report_port_skew sized $registers $target]
 report_slack sized
+
+# Keep the routed layout as it is when no resize helped
+# The stage then writes the routed database unchanged, and says so.
+set fillers {}
+foreach vt {R L SL} {
+    lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+if {![dict size $resized]} {
+    set worst [tcl::mathfunc::max {*}[dict values $offsets]]
+    if {$worst > $bound} {
+        error [format "port registers reach %.1f ps from the mean clock arrival, over %.0f ps, and no resize helps" $worst $bound]
+    }
+    puts [format "flow: ECO changed nothing: every port register lies within %.1f ps of the mean clock arrival" $worst]
+    set report [open $build_dir/reports/eco.changes.rpt w]
+    puts $report "no changes"
+    close $report
+    save_stage final
+    write_def $build_dir/final.def
+    write_verilog -remove_cells [concat $tap_master $fillers] $build_dir/final.v
+    exit
+}
 
 # Take the edits back onto the layout
 # The edits are undone and made again inside the router's incremental session, which then knows every net
@@ -266,10 +220,6 @@ detailed_route -bottom_routing_layer M1 -top_routing_layer M7 -output_drc $build
     -droute_time_limit 1800 -verbose 1
 
 # Fill every row again, each threshold flavour with its own fillers
-set fillers {}
-foreach vt {R L SL} {
-    lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
-}
 filler_placement $fillers
 global_connect
 check_placement -verbose
@@ -320,6 +270,7 @@ if {$worst > $bound} {
 set report [open $build_dir/reports/eco.changes.rpt w]
 dict for {name master} $sizes {
     puts $report "resized $name [dict get $resized $name] -> $master"
+    puts "flow: ECO changed $name from [dict get $resized $name] to $master"
 }
 foreach name [lrange $touched [dict size $sizes] end] {
     puts $report "moved $name"

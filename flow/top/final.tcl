@@ -1,8 +1,10 @@
 # Top fill and final database
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] layout_constraints.tcl]
 
-open_top_stage 9_route
+set corners {slow typical fast}
+open_top_stage 9_route $corners
 set block [ord::get_db_block]
 
 # Fill every row
@@ -51,15 +53,15 @@ if {$high > 0} {
     error "$high signal wire shapes lie above M7"
 }
 
-# Report the tree at the slow corner on extracted wires, as sign-off measures the port registers' skew
-read_sdc $::env(SDC_FUNC)
+# Report the tree at every corner on extracted wires, as sign-off measures the port registers' skew
+read_top_constraints
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
+read_top_constraints
 source $platform/setRC.tcl
 set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics -for_timing
 source [file join [file dirname [info script]] tree.tcl]
-report_top_tree final slow
+report_top_tree final $corners
 
 # Write the final database, DEF and netlist
 report_design_area

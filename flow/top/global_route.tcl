@@ -1,12 +1,13 @@
 # Top global route and repair
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] layout_constraints.tcl]
 source [file join [file dirname [info script]] tree.tcl]
 
 set corners {slow fast}
 open_top_stage 7_cts $corners
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
+read_top_constraints
 set_top_wires
 set_top_repair
 

@@ -104,11 +104,11 @@ $(eval $(call top_stage,4_scan,$(TOP_BUILD)/4_pdn.odb,flow/top/scan.tcl flow/sca
 $(eval $(call top_stage,5_global_place,$(TOP_BUILD)/4_scan.odb,flow/top/global_place.tcl flow/top/lanes.tcl flow/top/landing.tcl,global_place))
 $(eval $(call top_stage,5_stitch,$(TOP_BUILD)/5_global_place.odb,flow/top/stitch.tcl flow/scan.tcl,stitch))
 $(eval $(call top_stage,6_detail_place,$(TOP_BUILD)/5_stitch.odb $(TOP_SDC_FUNC),flow/top/detail_place.tcl,detail_place))
-$(eval $(call top_stage,7_cts,$(TOP_BUILD)/6_detail_place.odb $(TOP_SDC_FUNC),flow/top/cts.tcl flow/top/tree.tcl,cts))
-$(eval $(call top_stage,8_global_route,$(TOP_BUILD)/7_cts.odb $(TOP_SDC_FUNC),flow/top/global_route.tcl flow/top/tree.tcl,global_route))
-$(eval $(call top_stage,9_route,$(TOP_BUILD)/8_global_route.odb $(TOP_SDC_FUNC),flow/top/route.tcl flow/top/tree.tcl,route))
+$(eval $(call top_stage,7_cts,$(TOP_BUILD)/6_detail_place.odb $(TOP_SDC_FUNC),flow/top/cts.tcl flow/top/tree.tcl flow/top/layout_constraints.tcl,cts))
+$(eval $(call top_stage,8_global_route,$(TOP_BUILD)/7_cts.odb $(TOP_SDC_FUNC),flow/top/global_route.tcl flow/top/tree.tcl flow/top/layout_constraints.tcl,global_route))
+$(eval $(call top_stage,9_route,$(TOP_BUILD)/8_global_route.odb $(TOP_SDC_FUNC),flow/top/route.tcl flow/top/tree.tcl flow/top/layout_constraints.tcl,route))
 
-$(eval $(call top_stamp,final,$(TOP_BUILD)/9_route.odb flow/top/final.tcl flow/top/tree.tcl $(TOP_COMMON),$(TOP_SETTINGS)))
+$(eval $(call top_stamp,final,$(TOP_BUILD)/9_route.odb flow/top/final.tcl flow/top/tree.tcl flow/top/layout_constraints.tcl $(TOP_COMMON),$(TOP_SETTINGS)))
 $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v &: $(TOP_BUILD)/stamps/final.sum
 	$(TOP_PNR) -log $(TOP_BUILD)/logs/final.log flow/top/final.tcl
 
@@ -127,7 +127,7 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/stamps/gds.sum
 # or rewrites the files that sign-off reads from the base folder.
 TOP_ECO := $(TOP_BUILD)/eco
 
-$(eval $(call top_stamp,eco,flow/top/eco.tcl flow/top/tree.tcl $(TOP_SDC_FUNC) $(TOP_COMMON),$(TOP_SETTINGS),$(TOP_BUILD)/final.odb))
+$(eval $(call top_stamp,eco,flow/top/eco.tcl flow/top/tree.tcl flow/top/layout_constraints.tcl $(TOP_SDC_FUNC) $(TOP_COMMON),$(TOP_SETTINGS),$(TOP_BUILD)/final.odb))
 $(TOP_ECO)/final.odb $(TOP_ECO)/final.def $(TOP_ECO)/final.v &: $(TOP_BUILD)/stamps/eco.sum
 	@test -s $(TOP_BUILD)/final.odb || { echo "top: no routed database $(TOP_BUILD)/final.odb"; exit 1; }
 	@mkdir -p $(TOP_ECO)/logs $(TOP_ECO)/reports

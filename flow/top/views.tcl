@@ -52,7 +52,31 @@ read_sdc $view_sdc
 # They go into the hand-off as they are, so that the model and the parasitics beside it agree with sign-off.
 read_spef $::env(VIEW_SPEF)
 
-# Write the timing model
+# Read the constraints again on these parasitics
+# The port budgets take the reference register's clock arrival as they are read, and read before the wires they
+# put the inputs' launch up to 15 ps off, either way. The loads of the first reading stay.
+read_sdc $view_sdc
+
+# Report the corner's timing
 report_corners views_$process $view
+
+# Report hold from every data input, with no driver and a minimum input delay of 0 as the model is timed
+set holds {}
+foreach port [all_inputs -no_clocks] {
+    set path [lindex [find_timing_paths -from $port -path_delay min] 0]
+    if {$path ne ""} {
+        lappend holds [list [sta::time_sta_ui [$path slack]] [get_full_name $port]]
+    }
+}
+set holds [lsort -real -index 0 $holds]
+set below [llength [lmap entry $holds {expr {[lindex $entry 0] < 0 ? 1 : [continue]}}]]
+lassign [lindex $holds 0] worst port
+puts [format "flow: inputs at %s: worst hold %.1f ps at %s, %d of %d timed inputs below 0" $view $worst $port $below [llength $holds]]
+foreach group {desc_* reg_* scan_in*} {
+    set entry [lindex [lmap entry $holds {expr {[string match $group [lindex $entry 1]] ? $entry : [continue]}}] 0]
+    puts [format "flow: inputs at %s: worst hold of %s %.1f ps at %s" $view $group {*}$entry]
+}
+
+# Write the timing model
 write_timing_model -library_name ${design}_$process -cell_name $design $build_dir/${design}_$process.lib
 puts "flow: wrote ${design}_$process.lib"
