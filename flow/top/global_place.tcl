@@ -163,6 +163,8 @@ for {set pipe 0} {$pipe < 8} {incr pipe} {
             set corner [expr {$y < $pipe_height ? "south" : "north"}]
             set toward [expr {$side eq "west" ? "loads" : "driver"}]
             foreach register [lsort -unique [registers_along [$port getNet] $toward]] {
+                # A pin that feeds a clock gate's enable gets no repeater on the gated clock behind the gate
+                if {[string match ICG* [[$register getMaster] getName]]} continue
                 set register_name [$register getName]
                 if {$side eq "east"} {
                     set loads [get_pins -quiet [list $register_name/D $register_name/SI]]
