@@ -344,7 +344,7 @@ ci: $(CI_TARGETS)
 # the own checks. The two outlines run side by side once the partitions and the top's netlist are built, and in
 # each the partition's run comes before the top's, which reads it. Every step runs even when one before it fails,
 # and the target fails at the end if any did.
-SIGNOFF_THREADS ?= 6
+SIGNOFF_THREADS ?= 7
 
 SIGNOFF_FIRST_STEPS := \
     "$(MAKE) pipe PIPE_OUTLINE=base" \

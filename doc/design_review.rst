@@ -113,3 +113,53 @@ their plusargs (``test=NAME``).
        and ``STATUS.CORE_RESET`` set. The core half accepts a request only
        after seeing the request level at 0.
      - bench ``test=reset_core``: the write of ``ENABLE`` waiting for a slot at the core reset, and the variant whose completion had not yet crossed.
+   * - C1
+     - serious
+     - The top's static drop from its bumps, as sign-off measures it with the
+       partitions' own power: 1.85% VDD and 2.08% VSS in the base outline,
+       2.26% and 2.32% in the reduced one, against 2.0%. Each bump fed one
+       1.6 um M9 strap, 0.8 um off the pad's centre.
+     - M8 and M9 straps 2.0 um wide on a 50/7 um pitch, centred under the
+       bumps, so that each pad feeds three straps of its rail.
+     - ``top-ir-02``, and the top's ``ir`` check in ``release-01``.
+   * - C2
+     - moderate
+     - Port-register skew met the 50 ps bound only after the ECO upsized one
+       lane gate, and the tree stage measured the port registers against
+       their own mean, about 11 ps kinder than sign-off.
+     - The tree stage measures against the mean of all ``clk_core`` registers
+       and sizes each lane gate and its branch by load. A data repeater that
+       placement had put on two gated clocks is no longer inserted.
+     - ``top-tree-01``, the ECO logs and the ``clocks`` check in
+       ``release-01``.
+   * - C3
+     - moderate
+     - The base top kept +4.9 ps of setup at SS. The worst 20 paths are all
+       descriptor inputs into west pin registers, padded for hold on
+       placement estimates.
+     - No change aimed at this class alone. Hold repair with ideal drivers
+       and the sized lane gates leave more margin, which is not held by the
+       flow from one layout to the next.
+     - ``top-setup-01``, the ``slack`` check in ``release-01``.
+   * - C4
+     - serious
+     - The reduced outline's FF model missed hold on ``reg_wdata[21]`` with a
+       minimum input delay of 0 and no driver, so the chip would have had to
+       add delay.
+     - Hold from every data input is repaired with no driver in the layout
+       stages.
+     - ``make check-models``, ``handoff-01``.
+   * - C5
+     - moderate
+     - The hand-off constraints sourced the sign-off command's clock-arrival
+       helper, so a timer without it could not read them.
+     - Constraints written out with the arrivals resolved, one file a mode
+       and corner, read in a plain session.
+     - ``make handoff`` (its constraint check and self-test), ``handoff-01``.
+   * - C6
+     - minor
+     - The project's own IR estimate read the top 0.3 to 0.5 points low: it
+       took M8 and M9 at 0.01 ohm a square and the router's drop analysis,
+       which reads about a quarter lower than sign-off's on this top.
+     - Retired, since the sign-off command now measures the top's drop.
+     - ``top-ir-02``.
