@@ -353,7 +353,8 @@ SIGNOFF_FIRST_STEPS := \
 
 # Arguments: the outline and its sign-off variables
 signoff_outline_steps = \
-    "$(MAKE) top-gds top-eco top-power-sources TOP_OUTLINE=$(1)" \
+    "$(MAKE) top-gds TOP_OUTLINE=$(1)" \
+    "$(MAKE) top-eco top-power-sources TOP_OUTLINE=$(1)" \
     "signoff run signoff/srh_pipe.toml $(2) --record -j $(SIGNOFF_THREADS)" \
     "signoff run signoff/srh_top.toml $(2) --record -j $(SIGNOFF_THREADS)" \
     "$(MAKE) handoff check-models TOP_OUTLINE=$(1)"
