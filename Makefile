@@ -342,8 +342,9 @@ ci: $(CI_TARGETS)
 # Full sign-off
 # Rebuilds every level in both outlines from the checkout, runs the sign-off command on each with --record, then
 # the own checks. The two outlines run side by side once the partitions and the top's netlist are built, and in
-# each the partition's run comes before the top's, which reads it. Every step runs even when one before it fails,
-# and the target fails at the end if any did.
+# each the partition's run comes before the top's, which reads it. The two top runs take turns: side by side they
+# outgrew the machine's 47 GB, and one was killed. Every step runs even when one before it fails, and the target
+# fails at the end if any did.
 SIGNOFF_THREADS ?= 7
 
 SIGNOFF_FIRST_STEPS := \
@@ -356,7 +357,7 @@ signoff_outline_steps = \
     "$(MAKE) top-gds TOP_OUTLINE=$(1)" \
     "$(MAKE) top-eco top-power-sources TOP_OUTLINE=$(1)" \
     "signoff run signoff/srh_pipe.toml $(2) --record -j $(SIGNOFF_THREADS)" \
-    "signoff run signoff/srh_top.toml $(2) --record -j $(SIGNOFF_THREADS)" \
+    "flock build/.signoff-top.lock signoff run signoff/srh_top.toml $(2) --record -j $(SIGNOFF_THREADS)" \
     "$(MAKE) handoff check-models TOP_OUTLINE=$(1)"
 
 SIGNOFF_LAST_STEPS := \

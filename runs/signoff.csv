@@ -51,15 +51,16 @@ srh_top_reduced,bench_descriptors_per_ns,8
 srh_top_reduced,bench_latency_cycles,16
 srh_top_reduced,bench_window_end_ns,31943
 srh_top_reduced,bench_window_start_ns,29943
-srh_top_reduced,cell_area_um2,4875.36
+srh_top_reduced,cell_area_um2,5946.63
 srh_top_reduced,core_area_um2,272600
 srh_top_reduced,die_area_um2,272600
 srh_top_reduced,excepted_endpoints,464
 srh_top_reduced,exceptions,14
-srh_top_reduced,hold_slack_ns,0.011063
+srh_top_reduced,hold_slack_ns,0.009789
 srh_top_reduced,max_delays_ns,11
 srh_top_reduced,period_ns,1
-srh_top_reduced,setup_slack_ns,0.056453
+srh_top_reduced,power_mw,501.785
+srh_top_reduced,setup_slack_ns,0.058946
 srh_top_reduced,synth_cells,12817
 srh_top_reduced,timed_endpoints,31086
-srh_top_reduced,wire_length_um,1.67147e+06
+srh_top_reduced,wire_length_um,1.66452e+06
