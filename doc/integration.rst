@@ -97,30 +97,21 @@ edge are left out.
 figure                   base outline           reduced outline
 =======================  =====================  =====================
 bumps per rail           112                    96
-power at full rate (TT)  496 mW, estimate       496 mW, estimate
-                         (``top-ir-01``)        (``top-ir-01``)
-partition power (TT)     58.6 mW each,          58.6 mW each,
+power at full rate (TT)  499.4 mW, estimate     501.8 mW, estimate
+partition power (TT)     58.6 mW each,          58.7 mW each,
                          estimate               estimate
-                         (``pipe-signoff-01``)  (``pipe-signoff-01``)
-partition IR drop        0.43% of its 1.0%,     0.43% of its 1.0%,
-                         estimate               estimate
-                         (``pipe-signoff-01``)  (``pipe-signoff-01``)
-top IR drop, worst rail  1.31% of its 2.0%,     1.95% of its 2.0%,
-                         estimate               estimate
-                         (``top-ir-01``)        (``top-ir-01``)
+partition IR drop        0.43% of its 1.0%      0.27% of its 1.0%
+top IR drop, VDD         1.56% of its 2.0%      1.35% of its 2.0%
+top IR drop, VSS         1.40% of its 2.0%      1.48% of its 2.0%
 =======================  =====================  =====================
 
-The full-rate power is the partitions' power at the sustained workload of the
-testbench plus 27 mW for the spine at an assumed input activity of 0.5. The
-partitions' figures are sign-off's and rest on the SRAMs' typical-only view.
-The top's IR drop above is the project's own static estimate from the bump
-points.
-The static drop limit of 3% is shared between the levels, so a partition's
-drop comes on top of the top's.
-
-**Placeholder:** the top's static IR drop from sign-off is not yet measured in
-either outline. Its figure for each outline goes here once sign-off's power and
-IR checks run on the top.
+Every figure in the table is sign-off's, on the workload of the testbench at
+full rate: the partitions' from ``release-01``, the top's from ``top-ir-02`` on
+the release layouts. Each partition counts in the top with its own run's
+power. The figures rest on the SRAMs' typical-only view. The static drop limit
+of 3% is shared between the levels, so a partition's drop comes on top of the
+top's. The M8 and M9 straps are 2.0 um wide on a pitch of 50/7 um a rail, and
+each bump feeds the three straps of its rail under its pad.
 
 Clocks
 ------
@@ -132,18 +123,19 @@ block holds its own synchronizers, so you need no relation between them.
 Each clock's insertion delay below is the mean clock arrival from which the
 port budgets count, as sign-off measures it from the clock edge with the pin
 driven by a ``BUFx2_ASAP7_75t_R``. The skew is the largest
-distance of a port register from that mean. Both come from the sign-off runs ``top-signoff-02`` (base) and
-``top-reduced-01`` (reduced), and are the same in both modes.
+distance of a port register from that mean. Both come from the sign-off runs
+of the release layouts (``release-01``, ``top-ir-02``), and are the same in
+both modes.
 
 =========  ======  =================  =================  =================  =================
 clock      corner  base insertion     base skew          reduced insertion  reduced skew
 =========  ======  =================  =================  =================  =================
-clk_core   SS      657.3 ps           27.4 ps            612.8 ps           37.8 ps
-clk_core   TT      471.8 ps           24.1 ps            436.3 ps           31.0 ps
-clk_core   FF      365.7 ps           21.4 ps            335.4 ps           28.2 ps
-clk_reg    SS      362.8 ps           12.4 ps            366.1 ps           17.6 ps
-clk_reg    TT      256.7 ps           9.9 ps             257.5 ps           13.6 ps
-clk_reg    FF      197.3 ps           8.3 ps             195.8 ps           11.5 ps
+clk_core   SS      656.3 ps           39.6 ps            564.4 ps           38.0 ps
+clk_core   TT      479.8 ps           29.3 ps            413.7 ps           24.1 ps
+clk_core   FF      377.8 ps           27.0 ps            327.5 ps           20.5 ps
+clk_reg    SS      363.2 ps           12.6 ps            405.4 ps           12.3 ps
+clk_reg    TT      257.6 ps           8.6 ps             290.9 ps           6.5 ps
+clk_reg    FF      199.3 ps           6.9 ps             226.5 ps           3.9 ps
 =========  ======  =================  =================  =================  =================
 
 Port timing
@@ -170,7 +162,10 @@ budget plus the late arrival at the reference register (the register nearest
 the mean), and its ``-min`` figure is its budget plus the early
 arrival. An output's figures subtract the same arrivals. Each file names its
 reference registers and the layout it was resolved on. The mission-mode
-figures that ``handoff-01`` resolved are below.
+figures below were resolved by ``handoff-01`` on the layouts before the
+closure changes of release 1.0, and show the form of the figures only. Take
+the figures from the constraint files of your hand-off folder, which carry
+those of their own layout.
 
 =======  ======  ====================  ====================  ====================  ====================
 outline  corner  ``desc_*`` in max /   ``stack_*`` out max   ``reg_*`` in max /    ``reg_*`` out max /

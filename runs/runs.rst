@@ -127,3 +127,52 @@ tracks, and area is the die's.
      - n/a
      - n/a
      - 819.50 x 350.46, 819.50 x 332.64
+   * - ``handoff-01``
+     - srh_top, both outlines
+     - hand-off views with resolved constraints, models within 9.1 ps of
+       sign-off on the layouts before release 1.0
+     - 0 (worst +4.9 base, +56.5 reduced)
+     - 0
+     - +11.6 base, +11.1 reduced (FF)
+     - n/a
+     - n/a
+     - 819.50 x 350.46, 819.50 x 332.64
+   * - ``mutants-01``
+     - both levels
+     - bench, coverage and mutants; three survivors argued
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``top-tree-01``, ``top-setup-01``
+     - srh_top, both outlines
+     - lane gates sized by load, input hold with no driver; clocks and slack
+       in sign-off (figures of the old grid)
+     - 0 (worst +53.4 base, +61.8 reduced)
+     - 0
+     - +10.3 base, +11.5 reduced (FF)
+     - 69, 43
+     - 0 (router)
+     - 819.50 x 350.46, 819.50 x 332.64
+   * - ``top-ir-02``
+     - srh_top, both outlines
+     - power, IR, clocks and slack in sign-off on the release layouts; IR
+       1.56% base, 1.48% reduced
+     - 0 (worst +23.4 base, +58.9 reduced)
+     - 0
+     - +10.9 base, +9.8 reduced (FF)
+     - n/a
+     - n/a
+     - 819.50 x 350.46, 819.50 x 332.64
+   * - ``release-01``
+     - both levels, both outlines
+     - make signoff on a clean checkout of 67c0058: SIGNOFF PASS srh_pipe,
+       srh_pipe_reduced, srh_top_reduced; base top's run killed (memory)
+     - 0 (worst +58.9 reduced top)
+     - 0
+     - +9.8 reduced top (FF)
+     - n/a
+     - 0
+     - 819.50 x 350.46, 819.50 x 332.64
