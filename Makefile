@@ -1,5 +1,8 @@
 # Portlaw-SRH build
 
+# Set ahead of the includes, which expand it at once
+export FLOW_HOME ?= /opt/orfs/flow
+
 include tools/tools.mk
 include tools/sim.mk
 include scripts/checks.mk
@@ -10,7 +13,6 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: FORCE
 
-export FLOW_HOME ?= /opt/orfs/flow
 export FLOW_DIR := $(CURDIR)/flow
 export THREADS
 
