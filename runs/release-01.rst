@@ -28,8 +28,9 @@ The two tops' sign-off runs ran side by side at seven threads each, and
 together they outgrew the machine's 47 GB; the kernel killed the base top's
 run (15.5 GB resident) before its IR and routing checks ended. ``make
 signoff`` now runs the two tops' sign-off in turn. The base top's run was
-started again alone on the same build; it did not end before this record was
-written, so the base top has no verdict from the release commit. Its checks
+started again alone on the same build, and had passed 14 checks (lvs,
+crossings, mutants and gatesim among them) when it was stopped unfinished at
+the end of the session, so the base top has no verdict from the release commit. Its checks
 on the same layout with ``--only clocks,slack,power,ir`` passed: setup
 +23.4 ps at SS, hold +10.9 ps at FF, port skew 39.6 ps at SS, IR drop 1.56%
 (``top-ir-02``).
