@@ -309,9 +309,10 @@ CI_TARGETS := ci-pipe equiv-pipe pipe-early-def check-selftest
 include flow/handoff.mk
 include scripts/outline.mk
 
-# Layout picture of the routed top after its ECO, committed as runs/srh_top.png (base) and runs/srh_top_reduced.png
+# Layout picture of the routed top of the release at hand, committed as runs/srh_top.png (base) and
+# runs/srh_top_reduced.png
 .PHONY: top-picture
-top-picture: $(TOP_ECO)/final.png
+top-picture: $(TOP_LAYOUT)/final.png
 	cp $< runs/srh_top$(TOP_SUFFIX).png
 
 
@@ -348,6 +349,8 @@ ci: $(CI_TARGETS)
 # outgrew the machine's 47 GB, and one was killed. Every step runs even when one before it fails, and the target
 # fails at the end if any did.
 SIGNOFF_THREADS ?= 7
+# Threads of each top's sign-off run, which runs alone but for the other outline's lighter steps
+TOP_SIGNOFF_THREADS ?= $(SIGNOFF_THREADS)
 
 SIGNOFF_FIRST_STEPS := \
     "$(MAKE) pipe PIPE_OUTLINE=base" \
@@ -359,7 +362,7 @@ signoff_outline_steps = \
     "$(MAKE) top-gds TOP_OUTLINE=$(1)" \
     "$(MAKE) top-eco top-power-sources TOP_OUTLINE=$(1)" \
     "signoff run signoff/srh_pipe.toml $(2) --record -j $(SIGNOFF_THREADS)" \
-    "flock build/.signoff-top.lock signoff run signoff/srh_top.toml $(2) --record -j $(SIGNOFF_THREADS)" \
+    "flock build/.signoff-top.lock signoff run signoff/srh_top.toml $(2) $(TOP_SIGNOFF_VARS) --record -j $(TOP_SIGNOFF_THREADS)" \
     "$(MAKE) handoff check-models TOP_OUTLINE=$(1)"
 
 SIGNOFF_LAST_STEPS := \

@@ -1,9 +1,9 @@
 # Hand-off views
 
-# The top's views are written beside its ECO layout, and the hand-off folder of an outline gathers them with the
+# The top's views are written beside the layout of the release at hand (TOP_LAYOUT), and the hand-off folder of an outline gathers them with the
 # partition's files. Files that the layout flows write are hashed into the stamps but are no prerequisites, so that
 # no target here ever starts a layout flow or rewrites a file that sign-off reads.
-HANDOFF_VIEWS := $(TOP_ECO)/handoff
+HANDOFF_VIEWS := $(TOP_LAYOUT)/handoff
 HANDOFF_DIR := build/handoff/$(TOP_OUTLINE)
 HANDOFF_CORNERS := slow:SS typical:TT fast:FF
 HANDOFF_PROCESSES := $(foreach corner,$(HANDOFF_CORNERS),$(lastword $(subst :, ,$(corner))))
@@ -23,7 +23,7 @@ endef
 
 # Run one session with its log, run time and peak memory
 # Arguments: the script, the log's name, settings for the script, and the timer if not the router.
-handoff_env = $(TOP_ENV) BUILD_DIR=$(HANDOFF_VIEWS) VIEW_DB=$(TOP_ECO)/final.odb
+handoff_env = $(TOP_ENV) BUILD_DIR=$(HANDOFF_VIEWS) VIEW_DB=$(TOP_LAYOUT)/final.odb
 
 define handoff_session
 @mkdir -p $(HANDOFF_VIEWS)/logs
@@ -34,8 +34,8 @@ define handoff_session
 @cat $(HANDOFF_VIEWS)/logs/$(2).time
 endef
 
-# The ECO layout, hashed once for every session that reads it
-$(eval $(call handoff_stamp,layout,,$(TOP_OUTLINE),$(TOP_ECO)/final.odb))
+# The layout, hashed once for every session that reads it
+$(eval $(call handoff_stamp,layout,,$(TOP_OUTLINE),$(TOP_LAYOUT)/final.odb))
 
 # Top abstract
 $(eval $(call handoff_stamp,views_lef,$(HANDOFF_VIEWS)/stamps/layout.sum flow/top/views.tcl $(TOP_COMMON),lef))
@@ -51,10 +51,10 @@ TOP_SIGNOFF_SPEF = $(TOP_SIGNOFF_DIR)/parasitics/$(1).spef
 $(HANDOFF_VIEWS)/stamps/signoff.sum: FORCE
 	@mkdir -p $(@D)
 	@test -s $(TOP_SIGNOFF_DIR)/report.json || { echo "handoff: no sign-off run of the top in $(TOP_SIGNOFF_DIR)"; exit 1; }
-	@hash=$$(sha256sum < $(TOP_ECO)/final.def | cut -d' ' -f1); \
-		grep -q "\"$(TOP_ECO)/final.def\": \"$$hash\"" $(TOP_SIGNOFF_DIR)/report.json || \
-		{ echo "handoff: the sign-off run in $(TOP_SIGNOFF_DIR) was not made on this $(TOP_ECO)/final.def"; exit 1; }
-	@sha256sum $(TOP_ECO)/final.def $(foreach process,$(HANDOFF_PROCESSES),$(call TOP_SIGNOFF_SPEF,$(process))) | sha256sum > $@.new
+	@hash=$$(sha256sum < $(TOP_LAYOUT)/final.def | cut -d' ' -f1); \
+		grep -q "\"$(TOP_LAYOUT)/final.def\": \"$$hash\"" $(TOP_SIGNOFF_DIR)/report.json || \
+		{ echo "handoff: the sign-off run in $(TOP_SIGNOFF_DIR) was not made on this $(TOP_LAYOUT)/final.def"; exit 1; }
+	@sha256sum $(TOP_LAYOUT)/final.def $(foreach process,$(HANDOFF_PROCESSES),$(call TOP_SIGNOFF_SPEF,$(process))) | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "stamp: handoff sign-off parasitics changed"; fi
 
 # Top timing model, one session a corner
@@ -76,7 +76,7 @@ HANDOFF_TIMER = openroad -exit -no_splash -no_init -threads $(THREADS)
 define handoff_constraints
 $(eval $(call handoff_stamp,sdc_$(2),$(HANDOFF_VIEWS)/stamps/signoff.sum flow/top/constraints.tcl $(TOP_COMMON) $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT),$(1),$(TOP_VIEWS)/srh_pipe.lef $(TOP_VIEWS)/srh_pipe_$(2).lib))
 $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_VIEWS)/srh_top_$(2).$(mode).sdc) &: $(HANDOFF_VIEWS)/stamps/sdc_$(2).sum
-	$$(call handoff_session,flow/top/constraints.tcl,sdc_$(2),VIEW=$(1) VIEW_DEF=$(TOP_ECO)/final.def VIEW_SPEF=$(call TOP_SIGNOFF_SPEF,$(2)),$$(HANDOFF_TIMER))
+	$$(call handoff_session,flow/top/constraints.tcl,sdc_$(2),VIEW=$(1) VIEW_DEF=$(TOP_LAYOUT)/final.def VIEW_SPEF=$(call TOP_SIGNOFF_SPEF,$(2)),$$(HANDOFF_TIMER))
 endef
 
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_constraints,$(firstword $(subst :, ,$(corner))),$(lastword $(subst :, ,$(corner))))))
@@ -99,9 +99,9 @@ PIPE_HANDOFF_SPEF := $(foreach process,$(HANDOFF_PROCESSES),$(HANDOFF_VIEWS)/srh
 
 # Files of the hand-off folder, each as its source and its name there
 HANDOFF_FILES := \
-	$(TOP_ECO)/final.gds:srh_top.gds \
+	$(TOP_LAYOUT)/final.gds:srh_top.gds \
 	$(HANDOFF_VIEWS)/srh_top.lef:srh_top.lef \
-	$(TOP_ECO)/final.v:srh_top.v \
+	$(TOP_LAYOUT)/final.v:srh_top.v \
 	$(foreach sdc,$(TOP_HANDOFF_SDC),$(sdc):$(notdir $(sdc))) \
 	$(TOP_PIPE_BUILD)/final.gds:srh_pipe.gds \
 	$(TOP_PIPE_BUILD)/views/srh_pipe.lef:srh_pipe.lef \

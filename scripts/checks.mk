@@ -13,7 +13,8 @@ checks_macro_options = $(foreach model,$(CHECKS_MACRO_MODELS),--macro-model $(mo
 # Until the partition is routed, its latest stage netlist stands in for final.v.
 CHECKS_PIPE_BUILD := build/srh_pipe$(CHECKS_SUFFIX)
 CHECKS_PIPE_NETLIST ?= $(firstword $(wildcard $(CHECKS_PIPE_BUILD)/final.v) $(lastword $(sort $(wildcard $(CHECKS_PIPE_BUILD)/[0-9]_*.v))))
-CHECKS_TOP_NETLIST ?= build/srh_top$(CHECKS_SUFFIX)/eco/final.v
+# The top netlist is that of the release at hand (TOP_LAYOUT, flow/top/top.mk)
+CHECKS_TOP_NETLIST ?= $(TOP_LAYOUT)/final.v
 CHECKS_PIPE_STITCH ?= $(CHECKS_PIPE_BUILD)/logs/stitch.log
 CHECKS_TOP_STITCH ?= build/srh_top$(CHECKS_SUFFIX)/logs/5_stitch.log
 

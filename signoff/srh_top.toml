@@ -4,13 +4,23 @@ design = "designs/srh_top.json"
 patience = 3
 
 # Base outline by default; -D outline=_reduced for the reduced one
+# Release 1.1's layout by default (the entry-line ECO); -D layout=eco for release 1.0's
 [vars]
 outline = ""
+layout = "entry"
 
 [files]
 synth = "build/srh_top/1_synth.v"
-def = "build/srh_top$outline/eco/final.def"
-gds = "build/srh_top$outline/eco/final.gds"
+def = "build/srh_top$outline/$layout/final.def"
+gds = "build/srh_top$outline/$layout/final.gds"
+
+# Release 1.1 changes metal alone: every cell and macro of release 1.0's routed layout keeps its master, place and
+# orientation, fill and taps included, and the pins and outline stay. Release 1.0's layout is the ECO stage's
+# DEF, which make builds before the entry-line ECO in either release.
+[frozen]
+start = "build/srh_top$outline/eco/final.def"
+keep = ["base_layers", "pins", "pin_order", "outline"]
+reason = "release 1.1 takes the spaced entry lines as a metal-only change on the signed-off release 1.0 layout"
 
 [[macro]]
 name = "fakeram_256x64"

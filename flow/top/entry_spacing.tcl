@@ -1,5 +1,6 @@
 # Spaced entry lines for the clock ports and the register port's inputs
-# Sourced by the global-route stage when TOP_ENTRY_SPACING is 1. Release 1.0 was built without it.
+# Sourced by the entry-line ECO (entry.tcl). Release 1.0 was built without it. It gives each entry line its rule
+# and leaves the names of their nets in entry_nets.
 #
 # The clock ports stand on the south edge at the foot of the central channel, and the register port's inputs on the
 # north edge at the foot of the north central channel. The channels carry no logic, so each of these nets runs 117
@@ -12,11 +13,13 @@
 # rule, and the clock core's pin on M3 keeps its wire at the minimum width for the same reason.
 
 set block [ord::get_db_block]
+set entry_nets {}
 
 create_ndr -name clock_entry -width {M5 0.072} -spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.5}
 foreach port {clk_core clk_reg} {
     set net [[$block findBTerm $port] getNet]
     assign_ndr -ndr clock_entry -net [$net getName]
+    lappend entry_nets [$net getName]
     puts "flow: $port routes with the clock-entry rule"
 }
 
@@ -25,6 +28,7 @@ set register_inputs 0
 foreach port [get_ports -quiet {reg_req reg_write reg_addr[*] reg_wdata[*]}] {
     set net [[$block findBTerm [get_full_name $port]] getNet]
     assign_ndr -ndr register_entry -net [$net getName]
+    lappend entry_nets [$net getName]
     incr register_inputs
 }
 if {$register_inputs != 58} {

@@ -11,11 +11,6 @@ read_top_constraints
 set_top_wires
 set_top_repair
 
-# Spaced entry lines, an option that release 1.0 was built without
-if {$::env(TOP_ENTRY_SPACING) eq "1"} {
-    source [file join [file dirname [info script]] entry_spacing.tcl]
-}
-
 # Route and report congestion
 set_global_routing_layer_adjustment $route_layers $route_adjustment
 set guides $build_dir/8_global_route.guide

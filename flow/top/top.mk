@@ -55,7 +55,7 @@ TOP_NETLIST ?= $(TOP_SYNTH_BUILD)/1_synth.v
 
 TOP_ENV = BUILD_DIR=$(TOP_BUILD) DESIGN=srh_top OUTLINE=$(TOP_OUTLINE) THREADS=$(TOP_THREADS) \
 	PIPE_LEF=$(TOP_LEF) PIPE_BASE_LEF=$(TOP_SYNTH_VIEWS)/srh_pipe.lef PIPE_LIB=$(TOP_LIB) TOP_NETLIST=$(TOP_NETLIST) \
-	SDC_FUNC=$(TOP_SDC_FUNC) SDC_SHIFT=$(TOP_SDC_SHIFT) PNR_SETTINGS=tools/pnr_top.tcl TOP_ENTRY_SPACING=$(TOP_ENTRY_SPACING)
+	SDC_FUNC=$(TOP_SDC_FUNC) SDC_SHIFT=$(TOP_SDC_SHIFT) PNR_SETTINGS=tools/pnr_top.tcl
 TOP_PNR = env $(TOP_ENV) $(PNR)
 
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-gds top-pictures top-checks top-check-cases top-check-outlines \
@@ -63,10 +63,7 @@ TOP_PNR = env $(TOP_ENV) $(PNR)
 
 # Scripts that every layout stage reads
 TOP_COMMON := flow/common.tcl flow/top/setup.tcl tools/pnr_top.tcl
-# Spaced entry lines for the clock ports and the register port's inputs (flow/top/entry_spacing.tcl), off by
-# default: release 1.0 was built and signed off without them.
-TOP_ENTRY_SPACING ?= 0
-TOP_SETTINGS := $(TOP_OUTLINE) threads=$(TOP_THREADS)$(if $(filter 1,$(TOP_ENTRY_SPACING)), entry_spacing)
+TOP_SETTINGS := $(TOP_OUTLINE) threads=$(TOP_THREADS)
 
 # Every top target runs at the pinned thread count
 $(TOP_SYNTH_BUILD)/%: THREADS = $(TOP_THREADS)
@@ -108,7 +105,7 @@ $(eval $(call top_stage,5_global_place,$(TOP_BUILD)/4_scan.odb,flow/top/global_p
 $(eval $(call top_stage,5_stitch,$(TOP_BUILD)/5_global_place.odb,flow/top/stitch.tcl flow/scan.tcl,stitch))
 $(eval $(call top_stage,6_detail_place,$(TOP_BUILD)/5_stitch.odb $(TOP_SDC_FUNC),flow/top/detail_place.tcl,detail_place))
 $(eval $(call top_stage,7_cts,$(TOP_BUILD)/6_detail_place.odb $(TOP_SDC_FUNC),flow/top/cts.tcl flow/top/tree.tcl flow/top/layout_constraints.tcl,cts))
-$(eval $(call top_stage,8_global_route,$(TOP_BUILD)/7_cts.odb $(TOP_SDC_FUNC),flow/top/global_route.tcl flow/top/entry_spacing.tcl flow/top/tree.tcl flow/top/layout_constraints.tcl,global_route))
+$(eval $(call top_stage,8_global_route,$(TOP_BUILD)/7_cts.odb $(TOP_SDC_FUNC),flow/top/global_route.tcl flow/top/tree.tcl flow/top/layout_constraints.tcl,global_route))
 $(eval $(call top_stage,9_route,$(TOP_BUILD)/8_global_route.odb $(TOP_SDC_FUNC),flow/top/route.tcl flow/top/tree.tcl flow/top/layout_constraints.tcl,route))
 
 $(eval $(call top_stamp,final,$(TOP_BUILD)/9_route.odb flow/top/final.tcl flow/top/tree.tcl flow/top/layout_constraints.tcl $(TOP_COMMON),$(TOP_SETTINGS)))
@@ -143,7 +140,33 @@ $(TOP_ECO)/final.gds: $(TOP_BUILD)/stamps/eco_gds.sum
 	@mv -f $@.tmp $@
 	@grep '^gds:' $(TOP_ECO)/logs/gds.log
 
-top-eco: $(TOP_ECO)/final.gds
+# Release 1.1: the spaced entry lines as a metal-only ECO on the routed release 1.0 top, in a folder of its own
+# TOP_RELEASE=1.0 leaves the stage out, and sign-off, hand-off and pictures then read release 1.0's layout, which
+# the stages above build in either case. The release 1.0 database is a prerequisite, so that the stage takes it
+# as the ECO above leaves it.
+TOP_RELEASE ?= 1.1
+ifeq ($(filter 1.0 1.1,$(TOP_RELEASE)),)
+$(error TOP_RELEASE is 1.0 or 1.1, not '$(TOP_RELEASE)')
+endif
+TOP_ENTRY := $(TOP_BUILD)/entry
+TOP_LAYOUT := $(if $(filter 1.0,$(TOP_RELEASE)),$(TOP_ECO),$(TOP_ENTRY))
+# Sign-off reads the layout folder named by its variable layout
+TOP_SIGNOFF_VARS := $(if $(filter 1.0,$(TOP_RELEASE)),-D layout=eco)
+
+$(eval $(call top_stamp,entry,$(TOP_ECO)/final.odb flow/top/entry.tcl flow/top/entry_spacing.tcl flow/top/tree.tcl flow/top/layout_constraints.tcl $(TOP_SDC_FUNC) $(TOP_COMMON),$(TOP_SETTINGS)))
+$(TOP_ENTRY)/final.odb $(TOP_ENTRY)/final.def $(TOP_ENTRY)/final.v &: $(TOP_BUILD)/stamps/entry.sum
+	@mkdir -p $(TOP_ENTRY)/logs $(TOP_ENTRY)/reports
+	env $(TOP_ENV) BUILD_DIR=$(TOP_ENTRY) ECO_SOURCE=$(TOP_ECO) $(PNR) -log $(TOP_ENTRY)/logs/entry.log flow/top/entry.tcl
+
+$(eval $(call top_stamp,entry_gds,$(TOP_ENTRY)/final.def flow/top/gds.py $(TOP_VIEWS_STAMP),$(TOP_OUTLINE),$(TOP_PIPE_GDS)))
+$(TOP_ENTRY)/final.gds: $(TOP_BUILD)/stamps/entry_gds.sum
+	env FLOW_HOME=$(FLOW_HOME) PIPE_LEF=$(TOP_LEF) PIPE_GDS=$(TOP_PIPE_GDS) \
+		python3 flow/top/gds.py $(TOP_ENTRY)/final.def $@.tmp > $(TOP_ENTRY)/logs/gds.log 2>&1 || { tail -20 $(TOP_ENTRY)/logs/gds.log; exit 1; }
+	@mv -f $@.tmp $@
+	@grep '^gds:' $(TOP_ENTRY)/logs/gds.log
+
+# The layout of the release at hand, with its GDS: release 1.0's ECO, or release 1.1's entry-line ECO after it
+top-eco: $(TOP_LAYOUT)/final.gds
 
 # Feed points of the power grid for sign-off, one file an outline, generated from the grid stage's report
 TOP_POWER_TOML := signoff/srh_top$(TOP_SUFFIX).power.toml
@@ -186,6 +209,9 @@ $(TOP_BUILD)/final.png: $(TOP_BUILD)/final.def flow/top/picture.tcl
 
 $(TOP_ECO)/final.png: $(TOP_ECO)/final.def flow/top/picture.tcl
 	$(call TOP_PICTURE,$@,$(TOP_ECO)/final.def,routed)
+
+$(TOP_ENTRY)/final.png: $(TOP_ENTRY)/final.def flow/top/picture.tcl
+	$(call TOP_PICTURE,$@,$(TOP_ENTRY)/final.def,routed)
 
 top-pictures: $(TOP_BUILD)/4_pdn.png $(TOP_BUILD)/6_detail_place.png $(TOP_BUILD)/6_detail_place_east.png \
 	$(TOP_BUILD)/8_global_route.png $(TOP_BUILD)/final.png
