@@ -42,3 +42,18 @@ proc router_report_failing {file} {
 proc router_release_wires {nets} {
     puts "flow: wires of [llength $nets] nets left to the incremental session"
 }
+
+# Keep the named nets to a range of routing layers, which the router's own per-net setting holds
+proc router_keep_layers {names layers} {
+    foreach name $names {
+        set_net_routing -layers $layers [get_nets $name]
+    }
+}
+
+# Detailed route of a metal-only ECO on M1 to M7
+# The named nets are routed first and give way last, and antennas are cured with metal alone, so that no cell
+# is added.
+proc router_route_metal_eco {first_nets drc_report time_limit} {
+    detailed_route -bottom_routing_layer M1 -top_routing_layer M7 -output_drc $drc_report \
+        -droute_time_limit $time_limit -bridge_antennas -first_nets $first_nets -verbose 1
+}
