@@ -1,6 +1,6 @@
 # Top entry-line ECO of release 1.1
 # Routes the clock ports' and the register port's entry lines of the routed release 1.0 top again under the spaced
-# rule of entry_spacing.tcl. It is a metal-only change: no cell is added, removed, moved or resized, fill and taps
+# rule of entry_spacing.tcl, and the other south-edge inputs around them. It is a metal-only change: no cell is added, removed, moved or resized, fill and taps
 # included. The other nets keep their wires, save those that the router moves to make way.
 
 source [file join [file dirname [info script]] setup.tcl]
@@ -59,29 +59,30 @@ proc report_entry {label nets file} {
 
 set registers [find_port_registers]
 report_slack before
+foreach name {clk_core clk_reg} { report_net -digits 2 $name }
 lassign [measure_port_skew $registers] offsets
 puts [format "flow: before, port registers within %.1f ps of the mean clock arrival" \
     [tcl::mathfunc::max {*}[dict values $offsets]]]
 
-# Give the entry lines their rule and take off their wires inside the router's incremental session, which then
-# routes them again globally; the detailed route loads every other wire as it stands
+# Give the entry lines their rule and take off their wires, and those of the other south-edge inputs, inside the
+# router's incremental session, which then routes them again globally; the detailed route loads every other wire
+# as it stands and moves one only to make way
 set_global_routing_layer_adjustment $route_layers $route_adjustment
 global_route -start_incremental
 source [file join [file dirname [info script]] entry_spacing.tcl]
 set report [open $build_dir/reports/entry.lines.rpt w]
 report_entry before $entry_nets $report
-foreach name $entry_nets {
+foreach name [concat $entry_nets $entry_neighbours] {
     set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
 }
-puts "flow: wires of [llength $entry_nets] entry lines taken off"
+puts "flow: wires of [llength $entry_nets] entry lines and [llength $entry_neighbours] other south-edge inputs taken off"
 global_route -end_incremental -congestion_report_file $build_dir/reports/entry.congestion.rpt
 
-# Route in detail on M1 to M7, with antennas cured by metal alone so that no cell is added
-detailed_route -bottom_routing_layer M1 -top_routing_layer M7 -output_drc $build_dir/reports/entry_route_drc.rpt \
-    -droute_time_limit 1800 -bridge_antennas -verbose 1
+# Route in detail on M1 to M7, the clock lines first, with antennas cured by metal alone so that no cell is added
+router_route_metal_eco {clk_core clk_reg} $build_dir/reports/entry_route_drc.rpt 1800
 
 # Check the routing with the router's own rules
 set drc_report $build_dir/reports/entry_drc.rpt
@@ -103,6 +104,7 @@ close $report
 # Measure after the ECO on extracted wires
 extract_parasitics -for_timing
 report_slack after
+foreach name {clk_core clk_reg} { report_net -digits 2 $name }
 lassign [measure_port_skew $registers] offsets
 set worst [tcl::mathfunc::max {*}[dict values $offsets]]
 puts [format "flow: after, port registers within %.1f ps of the mean clock arrival" $worst]
