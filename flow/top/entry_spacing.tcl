@@ -1,7 +1,7 @@
 # Spaced entry lines for the clock ports and the register port's inputs
 # Sourced by the entry-line ECO (entry.tcl). Release 1.0 was built without it. It gives each entry line its rule,
 # leaves the names of their nets in entry_nets, and those of the other south-edge inputs, which are routed again
-# around the clock lines, in entry_neighbours.
+# around the clock lines under the register port's rule, in entry_neighbours.
 #
 # The clock ports stand on the south edge at the foot of the central channel, and the register port's inputs on the
 # north edge at the foot of the north central channel. The channels carry no logic, so each of these nets runs 117
@@ -13,7 +13,10 @@
 # inputs ran on the next tracks but one and on the layers below and above, and added 8.8 fF to the clock core's
 # line in sign-off's extraction (14.4 fF in all). The clocks are kept to M4 to M6, so that they rise on M5 alone,
 # which reads less resistance per micron than M3 and M7 in sign-off's extraction, and the other south-edge inputs
-# are kept to the same layers, so that none runs under or over a clock line. Every layer keeps its minimum width:
+# are kept to the same layers, so that none runs under or over a clock line. Those inputs take the register port's
+# rule as well: packed on M5 at the minimum spacing, six of them reached 0.35 ns of slew at their first cell in
+# sign-off, over the 0.32 ns limit, and with twice the spacing they read as in release 1.0. Every layer keeps its
+# minimum width:
 # a wider wire on M5 is written as a taper, without the rule's spacing, because the cuts under it would have to be
 # as wide as the metal.
 
@@ -55,5 +58,8 @@ foreach bterm [$block getBTerms] {
 if {![llength $entry_neighbours]} {
     error "found no other input on the south edge"
 }
+foreach name $entry_neighbours {
+    assign_ndr -ndr register_entry -net $name
+}
 router_keep_layers $entry_neighbours M4-M6
-puts "flow: [llength $entry_neighbours] other south-edge inputs are routed again on M4 to M6"
+puts "flow: [llength $entry_neighbours] other south-edge inputs route with the register-entry rule on M4 to M6"
