@@ -173,9 +173,24 @@ their plusargs (``test=NAME``).
        reset and scan pins (south edge) and the register port (north edge),
        which stand at the foot of channels that carry no logic and which a
        model holds as a lumped capacitance.
-     - Open. ``clk_core`` enters through the central channel by the
-       specification's floorplan, so the 12 ps bound does not hold for it;
-       a bound with the line's driver term, or a pin plan that reaches a
-       logic row at each pin, is not in release 1.0. The item stands in
-       ``signoff/pending``.
-     - ``make check-models``, ``handoff-02``.
+     - Open in release 1.0, closed in release 1.1 by C8: the error follows
+       the weight of those lines, which release 1.0 had routed heavier than
+       they needed to be.
+     - ``make check-models``, ``handoff-02``; ``release-03``.
+   * - C8
+     - moderate
+     - Release 1.0's entry lines were heavier than the floorplan makes
+       them: 46 of the base top's 60 clock and register-port lines rose on
+       M1 through the empty channels, and in the reduced top three scan
+       inputs ran beside, under and over ``clk_core``'s line and gave it
+       8.8 fF of its 14.4 fF.
+     - Release 1.1 routes the entry lines again as a metal-only ECO on the
+       routed release 1.0 layout: the clock lines 0.3 um from their
+       neighbours on M5 and held to M4-M6, the register port's inputs and the
+       other south-edge inputs at twice the minimum spacing, the latter held
+       to M4-M6. A first form that packed the south-edge inputs on M5 at the
+       minimum spacing broke the 0.32 ns slew limit at six first cells; the
+       spacing cured it. Sign-off's ``frozen`` check shows the base layers,
+       pins, pin order and outline kept.
+     - ``entry-eco-01``, ``release-03``; ``make check-models`` in both
+       outlines.

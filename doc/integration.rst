@@ -162,7 +162,7 @@ budget plus the late arrival at the reference register (the register nearest
 the mean), and its ``-min`` figure is its budget plus the early
 arrival. An output's figures subtract the same arrivals. Each file names its
 reference registers and the layout it was resolved on. The mission-mode
-figures below are those of the release 1.0 hand-off folders (``handoff-02``).
+figures below are those of the release 1.1 hand-off folders (``release-03``).
 Take the figures from the constraint files of your hand-off folder, which
 carry those of their own layout.
 
@@ -192,15 +192,28 @@ check arcs, and their delay arcs take your derate like any cell's, so you time
 them with the constraints' derates. With no driver on any port, each port
 group's worst slack in the models lies within 1.7 ps of the hand-off netlist
 timed with the hand-off parasitics, which reads as sign-off does. With the
-``BUFx2_ASAP7_75t_R`` that the constraints put on every input, the models read
-some groups up to 17.6 ps away from sign-off at SS and TT, over the 12 ps of
-the specification, section Hand-off views (``handoff-02``; open in
-``signoff/pending``). The cause is inside the block: the clock, reset and
-scan pins on the south edge and the register port on the north edge stand at
-the foot of channels that carry no logic, and their nets run 117 to 165 um to
-the first cell, which a model can hold only as a lumped pin capacitance
-(``clk_core``: 14.8 fF). Where it matters, time the ports with the hand-off
-netlist and parasitics, which give sign-off's figures. The models fold the clock tree into the reset pins' recovery arcs, so their reset figures
+``BUFx2_ASAP7_75t_R`` that the constraints put on every input, the models of
+release 1.1 read every group within 12 ps of sign-off, as the specification,
+section Hand-off views, asks (``release-03``):
+
+=======  ====================================  ======================================
+outline  models against sign-off, every group  worst group
+         at SS, TT and FF
+=======  ====================================  ======================================
+base     within 9.4 ps                         SS stack out setup, -9.4 ps
+reduced  within 6.3 ps                         SS stack out setup, -6.3 ps
+=======  ====================================  ======================================
+
+The error that remains sits in the driver into each input's line: the
+clock, reset and scan pins on the south edge and the register port on the
+north edge stand at the foot of channels that carry no logic, and their nets
+run 117 to 165 um to the first cell, which a model can hold only as a lumped
+pin capacitance. Release 1.1 routes those lines with spacing that keeps their
+capacitance down (``clk_core``: 11.8 fF base and 9.5 fF reduced in
+sign-off's extraction, against 16.5 and 14.8 fF in release 1.0); release 1.0's models read
+up to 17.6 ps off (``handoff-02``). Where a few picoseconds matter, time the
+ports with the hand-off netlist and parasitics, which give sign-off's figures.
+The models fold the clock tree into the reset pins' recovery arcs, so their reset figures
 are optimistic against the bound that the block meets inside. The reset pins
 need nothing from you but their assertion length.
 

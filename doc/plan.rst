@@ -487,10 +487,14 @@ corner. The bound follows from what a model cannot hold:
   that holds needs either the driver's term into these lines derived here, or
   wide clock entries together with a pin plan in which each data port reaches
   a logic row within a few microns. Neither is in release 1.0, and
-  ``handoff-02`` gives the trial of wide clock entries. Spaced entry lines
-  (``TOP_ENTRY_SPACING=1``) later brought every group within 9.6 ps in the
-  base outline on sign-off's slack check (``handoff-03``), so the bound holds
-  for the block with that rule; it awaits a full sign-off of both outlines.
+  ``handoff-02`` gives the trial of wide clock entries. Those lines were,
+  however, heavier than the floorplan makes them: most of the register
+  port's lines rose on M1, and scan inputs ran beside, under and over the
+  clock core's line. Release 1.1 routes them again with spaced entry lines,
+  as a metal-only change (``entry-eco-01``), and the models then lie within
+  9.4 ps of sign-off in the base outline and 6.3 ps in the reduced one
+  (``release-03``), so the 12 ps bound holds for this floorplan once the
+  entry lines carry that rule.
 * OCV derates. The model's check arcs hold the block's clock and data paths
   with the 5% derates applied inside it, and its delay arcs are written
   without them and take the timer's derate as a cell's would. Sign-off derates

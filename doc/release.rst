@@ -1,5 +1,136 @@
-Release 1.0
+Release 1.1
 ===========
+
+Release 1.1 takes the spaced entry lines into both outlines as a metal-only
+change on release 1.0's signed-off layouts. The release commit is
+``ad41d04``: one ``make signoff`` run on a clean checkout of it, with an
+empty build folder, built both releases' layouts and release 1.1's views and
+gave SIGNOFF PASS with ``--record`` in all four configurations
+(``release-03``). ``signoff run --release`` of both tops on the same build was still running when this was written; ``release-03`` records its verdicts once they are in, and until then release 1.1 has no ``--release`` verdict.
+
+The change and its reason
+-------------------------
+
+Release 1.0's one open item was the top's timing models: with the input
+drivers of the constraints, the SS and TT models read some port groups up to
+17.6 ps away from sign-off, over the 12 ps of the specification, section
+Hand-off views. The clock, scan and register-port pins stand at the foot of
+channels that carry no logic, so their nets run 117 to 165 um to their first
+cell, which a model holds as a lumped pin capacitance, and the less such a line
+weighs, the closer the model comes to sign-off. Release 1.0's lines were
+heavier than they needed to be: 46 of the 60 entry lines of the base top rose
+on M1, and in the reduced top three scan inputs ran beside, under and over the
+clock core's line and gave it 8.8 fF of its 14.4 fF.
+
+The entry-line ECO (``flow/top/entry.tcl``, rule in
+``flow/top/entry_spacing.tcl``) reads release 1.0's routed ECO database and
+routes 133 nets again: the two clock lines, 0.3 um from their neighbours on
+M5 and held to M4-M6, so that they rise on M5; the register port's 58 inputs
+with twice the minimum spacing on M4 to M6; and the 73 other south-edge
+inputs with the same spacing, held to M4-M6 so that none runs under or over
+a clock line (``entry-eco-01``). It adds, removes, moves and resizes no cell. The ECO
+that release 1.0 ran for port skew runs before it and changes nothing in
+either outline. ``TOP_RELEASE=1.0`` leaves the new stage out; release 1.0's
+ECO DEFs are built in either case, and came out ``9bf2b7fe`` and
+``ef779e66`` again in the release run.
+
+Metal only
+----------
+
+Each top's sign-off configuration freezes ``base_layers``, ``pins``,
+``pin_order`` and ``outline`` against release 1.0's ECO DEF of its outline,
+which ``make`` rebuilds from the committed files. The ``frozen`` check
+passed in both tops with no cell excepted:
+
+==========================  ==============  ==============
+``frozen``                  base            reduced
+==========================  ==============  ==============
+items                       4 of 4 passed           4 of 4 passed
+cells moved                 0            0
+cells added                 0            0
+cells removed               0            0
+cells resized               0            0
+nets rerouted               2,798 of 47,335            7,188 of 57,815
+==========================  ==============  ==============
+
+No cell is excepted, so release 1.1 changes no base layer. The partitions
+are release 1.0's: the change does not touch their flow, their LEF, netlist,
+timing views and parasitics in the hand-off came out byte for byte as in
+release 1.0, and their ``--record`` figures are release 1.0's to the digit.
+
+Sign-off
+--------
+
+=====================  ==================================  ==================
+configuration          ``--record`` run (``release-03``)   ``--release`` run
+=====================  ==================================  ==================
+``srh_pipe``           SIGNOFF PASS, 28 passed             not run (as 1.0)
+``srh_pipe_reduced``   SIGNOFF PASS, 28 passed             not run (as 1.0)
+``srh_top``            SIGNOFF PASS, 30 passed             running
+``srh_top_reduced``    SIGNOFF PASS, 30 passed                          running
+=====================  ==================================  ==================
+
+The tops now count 30 checks, ``frozen`` among them. Release 1.1's figures
+against release 1.0's, all estimates on the SRAMs' typical-only view:
+
+==========================  ===================  ===================
+figure                      base                 reduced
+==========================  ===================  ===================
+top setup, SS               +26.0 ps (+23.4)     +60.6 ps (+58.9)
+top hold, FF                +10.9 ps (+10.9)     +9.8 ps (+9.8)
+port-register skew, SS      39.6 ps (39.6)       38.0 ps (38.0)
+static IR drop, worst rail  1.56% (1.56%)        1.48% (1.48%)
+power at full rate          499.4 mW (499.4)     501.8 mW (501.8)
+models against sign-off     within 9.4 ps        within 6.3 ps
+                            (17.6)               (17.4)
+hold at the inputs, FF      +10.2 ps (+11.8)     +11.0 ps (worst, ``reg_wdata[5]``) (+5.8)
+model, no driver
+==========================  ===================  ===================
+
+The base top's worst setup, on the descriptor inputs, gained 2.6 ps: that
+class's input budget counts from a port register's late clock arrival and is
+checked against the capture register's early one, with no reconvergence
+credit over the shared clock entry, so a lighter clock line gains it slack.
+``handoff-03``'s trial 3, which routed the whole top again, had lost 7.2 ps
+on the same class through routes that the metal-only ECO keeps
+(``entry-eco-01``).
+
+Views
+-----
+
+``make handoff`` builds release 1.1's views into ``build/handoff/base/`` and
+``build/handoff/reduced/`` as for release 1.0, and their checksums are kept in
+``runs/release-03.base.sha256`` and ``runs/release-03.reduced.sha256``. Against
+release 1.0's (``runs/release-02.*.sha256``) the top's GDS, timing models,
+parasitics and resolved constraints changed; the top's LEF and netlist and
+every partition view but the dated GDS are the same byte for byte. The
+resolved port budgets moved by up to 29 ps with the clock arrivals
+(``doc/integration.rst`` gives them).
+
+What stays open
+---------------
+
+- ``signoff run --release`` of both tops on release 1.1's layouts was
+  running when this note was written (``release-03``). The partitions, which
+  release 1.1 leaves as they are, are not run with ``--release`` again; they
+  passed it in release 1.0 (``release-01``).
+- The ECO reroutes 2,798 nets in the base top and 7,188 in the reduced one by
+  sign-off's count. In the reduced top more than half of them changed only by
+  losing M1 stubs of 40 nm or less in the router's clean-up after the route,
+  across the die; the router has no setting that keeps it to the lines that
+  were routed again (``entry-eco-01``).
+- The forms of the rule before the committed one were judged by the router's
+  extraction alone, and the first two by sign-off's slack, frozen and
+  electrical checks (``entry-eco-01``).
+- The models fold the clock tree into the reset pins' recovery arcs, so the
+  reset figures are not bounded in the model check.
+- Release 1.0's known limits below stand: the SRAMs' typical-only view, which
+  makes every slack and power figure an estimate; the cell count against the
+  specification's estimate; the DRC deck on a fifth of each die's windows; the
+  three surviving mutants (``mutants-01``).
+
+Release 1.0
+-----------
 
 Release 1.0 delivers ``srh_top`` with its eight ``srh_pipe`` partitions in
 both outlines, base (819.50 x 350.46 um) and reduced (819.50 x 332.64 um),
@@ -10,12 +141,13 @@ and ``ef779e66`` reduced. They are the same layouts, byte for byte, that
 commit ``67c0058`` built in the first release run (``release-01``), since the
 commits between change run records, documents, the order of the two top
 sign-off runs in ``make signoff`` and the model check's report, and no view.
-Later commits change run records, documents and an option that is off by default (``handoff-03``). The integration notes
+The commits after it up to release 1.1 change run records, documents and an
+option that was off by default (``handoff-03``). The integration notes
 (``doc/integration.rst``) give the pins, supply, clocks, port budgets,
 bring-up and scan chains of each outline.
 
-Sign-off
---------
+Sign-off (1.0)
+~~~~~~~~~~~~~~
 
 =====================  =========================  =========================
 configuration          ``--record`` run           ``--release`` run
@@ -37,8 +169,8 @@ under which nothing may be open, and compare each run's figures with
 ``runs/signoff.csv`` (``release-01``). The run records give the run times,
 the last lines of each ``make signoff`` and an excerpt of each report.
 
-Views
------
+Views (1.0)
+~~~~~~~~~~~
 
 ``make handoff TOP_OUTLINE=base`` and ``make handoff TOP_OUTLINE=reduced``
 build the views of each outline into ``build/handoff/base/`` and
@@ -67,8 +199,8 @@ file                                content
 ``srh_pipe_{SS,TT,FF}.spef``        partition parasitics
 ==================================  ===========================================
 
-Known limits
-------------
+Known limits (1.0)
+~~~~~~~~~~~~~~~~~~
 
 - The SRAMs (``fakeram_256x64`` and ``fakeram_256x128``) have a typical
   timing view only, derated by 10% at every corner, and no layout. Every

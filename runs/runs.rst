@@ -210,3 +210,25 @@ tracks, and area is the die's.
      - n/a
      - 0 (router)
      - 819.50 x 350.46
+   * - ``entry-eco-01``
+     - srh_top, both outlines
+     - entry-line ECO on release 1.0's routed tops, eight forms of the rule;
+       the first form through sign-off's frozen and slack checks and the
+       model check (base passed, reduced 15.4 ps), the others at the router
+     - 0 (worst +25.7 base, +58.0 reduced, first form)
+     - 0
+     - +10.9 base, +9.8 reduced (FF, first form)
+     - n/a
+     - 0 (router)
+     - 819.50 x 350.46, 819.50 x 332.64
+   * - ``release-03``
+     - both levels, both outlines
+     - release 1.1: make signoff on a clean checkout of ad41d04, SIGNOFF
+       PASS in all four with --record, frozen passed in both tops, model
+       check passed in both outlines, more than 3 h 15 min (its last own checks were still running when this was written)
+     - 0 (worst +26.0 base top, +60.6 reduced top)
+     - 0
+     - +10.9 base top, +9.8 reduced top (FF)
+     - n/a
+     - 0
+     - 819.50 x 350.46, 819.50 x 332.64

@@ -40,14 +40,14 @@ srh_top,core_area_um2,287203
 srh_top,die_area_um2,287203
 srh_top,excepted_endpoints,464
 srh_top,exceptions,14
-srh_top,hold_slack_ns,0.010903
+srh_top,hold_slack_ns,0.010904
 srh_top,max_delays_ns,11
 srh_top,period_ns,1
-srh_top,power_mw,499.396
-srh_top,setup_slack_ns,0.023351
+srh_top,power_mw,499.397
+srh_top,setup_slack_ns,0.026003
 srh_top,synth_cells,12817
 srh_top,timed_endpoints,31086
-srh_top,wire_length_um,1.61385e+06
+srh_top,wire_length_um,1.61405e+06
 srh_top_reduced,bench_descriptors_per_ns,8
 srh_top_reduced,bench_latency_cycles,16
 srh_top_reduced,bench_window_end_ns,31943
@@ -57,11 +57,11 @@ srh_top_reduced,core_area_um2,272600
 srh_top_reduced,die_area_um2,272600
 srh_top_reduced,excepted_endpoints,464
 srh_top_reduced,exceptions,14
-srh_top_reduced,hold_slack_ns,0.009789
+srh_top_reduced,hold_slack_ns,0.009791
 srh_top_reduced,max_delays_ns,11
 srh_top_reduced,period_ns,1
-srh_top_reduced,power_mw,501.785
-srh_top_reduced,setup_slack_ns,0.058946
+srh_top_reduced,power_mw,501.786
+srh_top_reduced,setup_slack_ns,0.060579
 srh_top_reduced,synth_cells,12817
 srh_top_reduced,timed_endpoints,31086
-srh_top_reduced,wire_length_um,1.66452e+06
+srh_top_reduced,wire_length_um,1.66464e+06
