@@ -678,6 +678,9 @@ def main():
     for outline in OUTLINES:
         parser.add_argument(f"--pipe-{outline}-overflow", required=True)
     parser.add_argument("--top-synth", required=True)
+    # The top's layout folder under its build: entry for release 1.1, eco for release 1.0. The top's run also
+    # records the frozen check's start, release 1.0's ECO DEF, which the layout's folder tells apart.
+    parser.add_argument("--top-layout", required=True)
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
     options = vars(args)
@@ -698,7 +701,8 @@ def main():
             for outline in OUTLINES:
                 run = runs[level][outline]
                 build = options[f"{level}_{outline}_build"]
-                key, recorded = run.input_hash("final.def")
+                suffix = f"/{options['top_layout']}/final.def" if level == "top" else "final.def"
+                key, recorded = run.input_hash(suffix)
                 path = os.path.join(build, key.split("/", 2)[2])
                 say(f"hashing {path}")
                 if sha256(path) != recorded:

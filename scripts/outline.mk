@@ -25,7 +25,7 @@ compare_outlines = python3 scripts/compare_outlines.py \
     --pipe-base-build $(OUTLINE_PIPE_BASE_BUILD) --pipe-reduced-build $(OUTLINE_PIPE_REDUCED_BUILD) \
     --top-base-build $(OUTLINE_TOP_BASE_BUILD) --top-reduced-build $(OUTLINE_TOP_REDUCED_BUILD) \
     --pipe-base-overflow "$$base" --pipe-reduced-overflow "$$reduced" \
-    --top-synth $(OUTLINE_TOP_SYNTH) \
+    --top-synth $(OUTLINE_TOP_SYNTH) --top-layout $(notdir $(TOP_LAYOUT)) \
     --top-check-log $(OUTLINE_TOP_CHECK_LOG) --pipe-check-log $(OUTLINE_PIPE_CHECK_LOG) --output $(5)
 
 # Read the partitions' overflow from their global-route logs; a log without it stops the target
