@@ -3,7 +3,7 @@ Release run of make signoff on release 1.1
 
 ``make signoff SIGNOFF_THREADS=7 TOP_SIGNOFF_THREADS=12`` ran once on a clean
 clone of commit ``ad41d04``, with ``build/`` linked to an empty folder, from
-07:35:45 UTC on 2026-12-24 (still running its last own checks at 10:54, when this record was written). It rebuilt both partitions, the top's
+07:35:45 to 10:50:36 UTC on 2026-12-24 (11,691 s, 3 h 15 min). It rebuilt both partitions, the top's
 netlist, both tops to GDS and through release 1.0's ECO, and release 1.1's
 entry-line ECO on each, then ran sign-off on all four configurations with
 ``--record``, the two tops in turn, the hand-off views and model check of each
@@ -27,10 +27,29 @@ step                    result
 ``srh_top_reduced``     SIGNOFF PASS, 30 passed
 hand-off, base          built; model check passed, every group within 9.4 ps
 hand-off, reduced       built; model check passed, every group within 6.3 ps
-own checks              model check self-test caught its bad input; the step ``make outline-pins outline-record outline-record-selftest`` failed, and its cause was not yet read when this was written; the scan shift, four-state and flat-timing checks were still running
+own checks              scan shift, four-state netlist check and flat timing
+                        passed at both levels in both outlines, and every
+                        self-test caught its bad inputs; the outline record
+                        failed (below)
 ======================  =====================================================
 
-The run had not ended when this record was written, so it ends in failure on the outline-record step at least.
+Its last lines::
+
+    shift SS  setup wns      0.0 ps  tns        0.0 ps  hold wns      0.0 ps ...
+    signoff: some steps failed
+    make: *** [Makefile:390: signoff] Error 1
+    rc=2 end Thu Dec 24 10:50:36 UTC 2026 elapsed 11691 s
+
+The one failed step is ``make outline-pins outline-record
+outline-record-selftest``: ``scripts/compare_outlines.py`` stopped with
+``build/signoff/srh_top/report.json records 2 inputs ending in final.def,
+expected one``. A top run now also records the ``frozen`` check's start,
+release 1.0's ECO DEF. The script now takes the DEF of the layout folder that
+``TOP_LAYOUT`` names (``--top-layout``); run again on the same build with that
+fix, the step passed, its three bad inputs were caught, and it rewrote
+``runs/outline-change-01.rst`` with release 1.1's figures. The fix came after
+the release commit, so ``make signoff`` on ``ad41d04`` itself still fails on
+that step.
 
 Base top, excerpt of the report::
 

@@ -225,7 +225,8 @@ tracks, and area is the die's.
      - both levels, both outlines
      - release 1.1: make signoff on a clean checkout of ad41d04, SIGNOFF
        PASS in all four with --record, frozen passed in both tops, model
-       check passed in both outlines, more than 3 h 15 min (its last own checks were still running when this was written)
+       check passed in both outlines, 3 h 15 min;
+       outline record failed (script), passed once fixed
      - 0 (worst +26.0 base top, +60.6 reduced top)
      - 0
      - +10.9 base top, +9.8 reduced top (FF)
