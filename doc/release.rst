@@ -6,7 +6,9 @@ change on release 1.0's signed-off layouts. The release commit is
 ``ad41d04``: one ``make signoff`` run on a clean checkout of it, with an
 empty build folder, built both releases' layouts and release 1.1's views and
 gave SIGNOFF PASS with ``--record`` in all four configurations
-(``release-03``). ``signoff run --release`` of both tops on the same build was still running when this was written; ``release-03`` records its verdicts once they are in, and until then release 1.1 has no ``--release`` verdict.
+(``release-03``). ``signoff run --release`` then gave SIGNOFF PASS for ``srh_top`` and
+``srh_top_reduced`` on the same build, 31 checks each with ``frozen`` and
+``record`` (``release-03``).
 
 The change and its reason
 -------------------------
@@ -42,16 +44,16 @@ Each top's sign-off configuration freezes ``base_layers``, ``pins``,
 which ``make`` rebuilds from the committed files. The ``frozen`` check
 passed in both tops with no cell excepted:
 
-==========================  ==============  ==============
-``frozen``                  base            reduced
-==========================  ==============  ==============
-items                       4 of 4 passed           4 of 4 passed
-cells moved                 0            0
-cells added                 0            0
-cells removed               0            0
-cells resized               0            0
-nets rerouted               2,798 of 47,335            7,188 of 57,815
-==========================  ==============  ==============
+================  =================  =================
+``frozen``        base               reduced
+================  =================  =================
+items             4 of 4 passed      4 of 4 passed
+cells moved       0                  0
+cells added       0                  0
+cells removed     0                  0
+cells resized     0                  0
+nets rerouted     2,798 of 47,335    7,188 of 57,815
+================  =================  =================
 
 No cell is excepted, so release 1.1 changes no base layer. The partitions
 are release 1.0's: the change does not touch their flow, their LEF, netlist,
@@ -64,10 +66,10 @@ Sign-off
 =====================  ==================================  ==================
 configuration          ``--record`` run (``release-03``)   ``--release`` run
 =====================  ==================================  ==================
-``srh_pipe``           SIGNOFF PASS, 28 passed             not run (as 1.0)
-``srh_pipe_reduced``   SIGNOFF PASS, 28 passed             not run (as 1.0)
-``srh_top``            SIGNOFF PASS, 30 passed             running
-``srh_top_reduced``    SIGNOFF PASS, 30 passed                          running
+``srh_pipe``           SIGNOFF PASS, 28 passed             not run again
+``srh_pipe_reduced``   SIGNOFF PASS, 28 passed             not run again
+``srh_top``            SIGNOFF PASS, 30 passed             SIGNOFF PASS, 31
+``srh_top_reduced``    SIGNOFF PASS, 30 passed             SIGNOFF PASS, 31
 =====================  ==================================  ==================
 
 The tops now count 30 checks, ``frozen`` among them. Release 1.1's figures
@@ -110,10 +112,10 @@ resolved port budgets moved by up to 29 ps with the clock arrivals
 What stays open
 ---------------
 
-- ``signoff run --release`` of both tops on release 1.1's layouts was
-  running when this note was written (``release-03``). The partitions, which
-  release 1.1 leaves as they are, are not run with ``--release`` again; they
-  passed it in release 1.0 (``release-01``).
+- The partitions, which release 1.1 leaves as they are, were not run with
+  ``--release`` again; they passed it in release 1.0 (``release-01``).
+- ``make signoff`` on the release commit ``ad41d04`` fails on the outline
+  record's script, fixed in the commit after it (``release-03``).
 - The ECO reroutes 2,798 nets in the base top and 7,188 in the reduced one by
   sign-off's count. In the reduced top more than half of them changed only by
   losing M1 stubs of 40 nm or less in the router's clean-up after the route,

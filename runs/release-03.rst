@@ -89,3 +89,23 @@ hold +9.8 ps base, +153.7 ps and +12.0 ps reduced, 58.6 mW each (estimates,
 on the SRAMs' typical-only view, like every slack and power figure here).
 The hand-off checksums of this run are in ``runs/release-03.base.sha256``
 and ``runs/release-03.reduced.sha256``.
+
+Release bars
+------------
+
+``signoff run signoff/srh_top.toml --release --out
+build/signoff/release_srh_top -j 12``, and the same with ``-D
+outline=_reduced``, ran one after the other on the same build, after the
+``--record`` runs had written ``runs/signoff.csv``:
+
+======================  ====================================================
+configuration           verdict
+======================  ====================================================
+``srh_top``             SIGNOFF PASS, 31 passed (``frozen`` 4 of 4,
+                        ``record`` 19 of 19), 10:38 to 12:02 UTC, 5,027 s
+``srh_top_reduced``     SIGNOFF PASS, 31 passed (``frozen`` 4 of 4,
+                        ``record`` 19 of 19), 12:02 to 13:19 UTC, 4,608 s
+======================  ====================================================
+
+The partitions were not run with ``--release`` again.
+
