@@ -85,7 +85,7 @@ static IR drop, worst rail  1.56% (1.56%)        1.48% (1.48%)
 power at full rate          499.4 mW (499.4)     501.8 mW (501.8)
 models against sign-off     within 9.4 ps        within 6.3 ps
                             (17.6)               (17.4)
-hold at the inputs, FF      +10.2 ps (+11.8)     +11.0 ps (worst, ``reg_wdata[5]``) (+5.8)
+hold at the inputs, FF      +10.2 ps (+11.8)     +11.0 ps (+5.8)
 model, no driver
 ==========================  ===================  ===================
 
