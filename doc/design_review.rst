@@ -176,7 +176,8 @@ their plusargs (``test=NAME``).
      - Open in release 1.0, closed in release 1.1 by C8: the error follows
        the weight of those lines, which release 1.0 had routed heavier than
        they needed to be.
-     - ``make check-models``, ``handoff-02``; ``release-03``.
+     - ``make check-models``, ``handoff-02``; ``release-03``,
+       ``release-04``, ``handoff-04``.
    * - C8
      - moderate
      - Release 1.0's entry lines were heavier than the floorplan makes
@@ -192,5 +193,5 @@ their plusargs (``test=NAME``).
        minimum spacing broke the 0.32 ns slew limit at six first cells; the
        spacing cured it. Sign-off's ``frozen`` check shows the base layers,
        pins, pin order and outline kept.
-     - ``entry-eco-01``, ``release-03``; ``make check-models`` in both
-       outlines.
+     - ``entry-eco-01``, ``release-03``, ``release-04``; ``make
+       check-models`` in both outlines (``handoff-04``).

@@ -162,7 +162,8 @@ budget plus the late arrival at the reference register (the register nearest
 the mean), and its ``-min`` figure is its budget plus the early
 arrival. An output's figures subtract the same arrivals. Each file names its
 reference registers and the layout it was resolved on. The mission-mode
-figures below are those of the release 1.1 hand-off folders (``release-03``).
+figures below are those of the release 1.1 hand-off folders (``release-03``,
+and the same in ``release-04``).
 Take the figures from the constraint files of your hand-off folder, which
 carry those of their own layout.
 
@@ -194,7 +195,8 @@ group's worst slack in the models lies within 1.7 ps of the hand-off netlist
 timed with the hand-off parasitics, which reads as sign-off does. With the
 ``BUFx2_ASAP7_75t_R`` that the constraints put on every input, the models of
 release 1.1 read every group within 12 ps of sign-off, as the specification,
-section Hand-off views, asks (``release-03``):
+section Hand-off views, asks (``release-03``; ``release-04``, with the tables
+in ``handoff-04``):
 
 =======  ====================================  ======================================
 outline  models against sign-off, every group  worst group

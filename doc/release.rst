@@ -3,12 +3,17 @@ Release 1.1
 
 Release 1.1 takes the spaced entry lines into both outlines as a metal-only
 change on release 1.0's signed-off layouts. The release commit is
-``ad41d04``: one ``make signoff`` run on a clean checkout of it, with an
-empty build folder, built both releases' layouts and release 1.1's views and
-gave SIGNOFF PASS with ``--record`` in all four configurations
-(``release-03``). ``signoff run --release`` then gave SIGNOFF PASS for ``srh_top`` and
-``srh_top_reduced`` on the same build, 31 checks each with ``frozen`` and
-``record`` (``release-03``).
+``2321f8e``: one ``make signoff`` run on a clean checkout of it, with an
+empty build folder, built both releases' layouts and release 1.1's views,
+gave SIGNOFF PASS with ``--record`` in all four configurations and passed
+every step (``release-04``). ``signoff run --release`` gave SIGNOFF PASS for
+both partitions on that build (``release-04``), and for ``srh_top`` and
+``srh_top_reduced``, 31 checks each with ``frozen`` and ``record``, on the
+build of the first release 1.1 run on commit ``ad41d04`` (``release-03``),
+whose layouts and ECO DEFs are the same byte for byte. That first run had
+failed on the outline record's script alone; the commits between change
+that script, run records and documents, and no flow script, constraint, RTL
+or sign-off configuration.
 
 The change and its reason
 -------------------------
@@ -63,14 +68,18 @@ release 1.0, and their ``--record`` figures are release 1.0's to the digit.
 Sign-off
 --------
 
-=====================  ==================================  ==================
-configuration          ``--record`` run (``release-03``)   ``--release`` run
-=====================  ==================================  ==================
-``srh_pipe``           SIGNOFF PASS, 28 passed             not run again
-``srh_pipe_reduced``   SIGNOFF PASS, 28 passed             not run again
+=====================  ==================================  ==========================
+configuration          ``--record`` run (``release-04``)   ``--release`` run
+=====================  ==================================  ==========================
+``srh_pipe``           SIGNOFF PASS, 28 passed             SIGNOFF PASS, 29
+                                                           (``release-04``)
+``srh_pipe_reduced``   SIGNOFF PASS, 28 passed             SIGNOFF PASS, 29
+                                                           (``release-04``)
 ``srh_top``            SIGNOFF PASS, 30 passed             SIGNOFF PASS, 31
+                                                           (``release-03``)
 ``srh_top_reduced``    SIGNOFF PASS, 30 passed             SIGNOFF PASS, 31
-=====================  ==================================  ==================
+                                                           (``release-03``)
+=====================  ==================================  ==========================
 
 The tops now count 30 checks, ``frozen`` among them. Release 1.1's figures
 against release 1.0's, all estimates on the SRAMs' typical-only view:
@@ -102,7 +111,10 @@ Views
 
 ``make handoff`` builds release 1.1's views into ``build/handoff/base/`` and
 ``build/handoff/reduced/`` as for release 1.0, and their checksums are kept in
-``runs/release-03.base.sha256`` and ``runs/release-03.reduced.sha256``. Against
+``runs/release-03.base.sha256`` and ``runs/release-03.reduced.sha256``; the
+release commit's run built the same views, equal but for the date fields of
+the GDS headers and the SPEF's ``*DATE`` line (``release-04``), and the model
+check's tables are in ``handoff-04``. Against
 release 1.0's (``runs/release-02.*.sha256``) the top's GDS, timing models,
 parasitics and resolved constraints changed; the top's LEF and netlist and
 every partition view but the dated GDS are the same byte for byte. The
@@ -112,10 +124,9 @@ resolved port budgets moved by up to 29 ps with the clock arrivals
 What stays open
 ---------------
 
-- The partitions, which release 1.1 leaves as they are, were not run with
-  ``--release`` again; they passed it in release 1.0 (``release-01``).
-- ``make signoff`` on the release commit ``ad41d04`` fails on the outline
-  record's script, fixed in the commit after it (``release-03``).
+- The tops' ``--release`` runs were made on the build of ``ad41d04``
+  (``release-03``), not on the release commit's own build; the layouts are
+  the same byte for byte.
 - The ECO reroutes 2,798 nets in the base top and 7,188 in the reduced one by
   sign-off's count. In the reduced top more than half of them changed only by
   losing M1 stubs of 40 nm or less in the router's clean-up after the route,

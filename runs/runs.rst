@@ -233,3 +233,25 @@ tracks, and area is the die's.
      - n/a
      - 0
      - 819.50 x 350.46, 819.50 x 332.64
+   * - ``release-04``
+     - both levels, both outlines
+     - release 1.1: make signoff on a clean checkout of 2321f8e, every step
+       passed: SIGNOFF PASS in all four with --record, frozen passed in both
+       tops, model check passed in both outlines, 3 h 22 min; both
+       partitions SIGNOFF PASS with --release on that build
+     - 0 (worst +26.0 base top, +60.6 reduced top)
+     - 0
+     - +10.9 base top, +9.8 reduced top (FF)
+     - n/a
+     - 0
+     - 819.50 x 350.46, 819.50 x 332.64
+   * - ``handoff-04``
+     - srh_top, both outlines
+     - hand-off views and model check of release 1.1 in the run of
+       release-04; every model group within 9.4 ps base, 6.3 ps reduced
+     - 0 (worst +26.0 base, +60.6 reduced)
+     - 0
+     - +10.2 base, +11.0 reduced (inputs, FF model, no driver)
+     - n/a
+     - n/a
+     - 819.50 x 350.46, 819.50 x 332.64
