@@ -7,9 +7,9 @@ change on release 1.0's signed-off layouts. The release commit is
 empty build folder, built both releases' layouts and release 1.1's views,
 gave SIGNOFF PASS with ``--record`` in all four configurations and passed
 every step (``release-04``). ``signoff run --release`` gave SIGNOFF PASS for
-both partitions on that build (``release-04``), and for ``srh_top`` and
-``srh_top_reduced``, 31 checks each with ``frozen`` and ``record``, on the
-build of the first release 1.1 run on commit ``ad41d04`` (``release-03``),
+both partitions and ``srh_top`` on that build (``release-04``), and for
+``srh_top`` and ``srh_top_reduced``, 31 checks each with ``frozen`` and
+``record``, on the build of the first release 1.1 run on commit ``ad41d04`` (``release-03``),
 whose layouts and ECO DEFs are the same byte for byte. That first run had
 failed on the outline record's script alone; the commits between change
 that script, run records and documents, and no flow script, constraint, RTL
@@ -76,7 +76,8 @@ configuration          ``--record`` run (``release-04``)   ``--release`` run
 ``srh_pipe_reduced``   SIGNOFF PASS, 28 passed             SIGNOFF PASS, 29
                                                            (``release-04``)
 ``srh_top``            SIGNOFF PASS, 30 passed             SIGNOFF PASS, 31
-                                                           (``release-03``)
+                                                           (``release-03``,
+                                                           ``release-04``)
 ``srh_top_reduced``    SIGNOFF PASS, 30 passed             SIGNOFF PASS, 31
                                                            (``release-03``)
 =====================  ==================================  ==========================
@@ -124,7 +125,7 @@ resolved port budgets moved by up to 29 ps with the clock arrivals
 What stays open
 ---------------
 
-- The tops' ``--release`` runs were made on the build of ``ad41d04``
+- The reduced top's ``--release`` run was made on the build of ``ad41d04``
   (``release-03``), not on the release commit's own build; the layouts are
   the same byte for byte.
 - The ECO reroutes 2,798 nets in the base top and 7,188 in the reduced one by

@@ -102,7 +102,9 @@ Release bars
 
 After the run, on the same build, each partition ran ``signoff run
 signoff/srh_pipe.toml --release -j 7`` (with ``-D outline=_reduced`` for the
-reduced one), side by side, each with an ``--out`` folder of its own:
+reduced one), side by side, and then the base top ran ``signoff run
+signoff/srh_top.toml --release -j 12``, each with an ``--out`` folder of its
+own:
 
 ======================  ====================================================
 configuration           verdict
@@ -111,7 +113,13 @@ configuration           verdict
                         726 s
 ``srh_pipe_reduced``    SIGNOFF PASS, 29 passed (``record`` 18 of 18),
                         708 s
+``srh_top``             SIGNOFF PASS, 31 passed (``frozen`` 4 of 4,
+                        ``record`` 19 of 19), 18:30 to 19:56 UTC, 5,117 s
 ======================  ====================================================
 
-With the tops' ``--release`` passes of ``release-03`` on the same layouts,
-every configuration of release 1.1 has passed under the release bars.
+The reduced top was not run with ``--release`` on this build: a further
+85 minutes did not fit the session.
+
+With the reduced top's ``--release`` pass of ``release-03`` on the same
+layouts, byte for byte, every configuration of release 1.1 has passed under
+the release bars.

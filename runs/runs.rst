@@ -238,7 +238,8 @@ tracks, and area is the die's.
      - release 1.1: make signoff on a clean checkout of 2321f8e, every step
        passed: SIGNOFF PASS in all four with --record, frozen passed in both
        tops, model check passed in both outlines, 3 h 22 min; both
-       partitions SIGNOFF PASS with --release on that build
+       partitions and the base top SIGNOFF PASS with --release on that
+       build
      - 0 (worst +26.0 base top, +60.6 reduced top)
      - 0
      - +10.9 base top, +9.8 reduced top (FF)
