@@ -1,7 +1,4 @@
 # Top entry-line ECO of release 1.1
-# Routes the clock ports' and the register port's entry lines of the routed release 1.0 top again under the spaced
-# rule of entry_spacing.tcl, and the other south-edge inputs around them. It is a metal-only change: no cell is added, removed, moved or resized, fill and taps
-# included. The other nets keep their wires, save those that the router moves to make way.
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] layout_constraints.tcl]
