@@ -1,26 +1,25 @@
-include = ["signoff/srh_top.limits.toml", "signoff/srh_top$outline.power.toml"]
+include = ["signoff/srh_top.limits.toml", "signoff/srh_top$outline.power.toml", "signoff/srh_top$outline.goals.toml"]
 name = "srh_top$outline"
 design = "designs/srh_top.json"
 patience = 3
 
 # Base outline by default; -D outline=_reduced for the reduced one
-# Release 1.1's layout by default (the entry-line ECO); -D layout=eco for release 1.0's
+# Release 1.2's layout by default; -D layout=entry for release 1.1's, -D layout=eco for release 1.0's
 [vars]
 outline = ""
-layout = "entry"
+layout = "release12"
 
 [files]
 synth = "build/srh_top/1_synth.v"
 def = "build/srh_top$outline/$layout/final.def"
 gds = "build/srh_top$outline/$layout/final.gds"
 
-# Release 1.1 changes metal alone: every cell and macro of release 1.0's routed layout keeps its master, place and
-# orientation, fill and taps included, and the pins and outline stay. Release 1.0's layout is the ECO stage's
-# DEF, which make builds before the entry-line ECO in either release.
+# Release 1.2 lays the spine out again inside release 1.1's outline: the pins, their order and the outline stay as in
+# release 1.1's routed layout of the same outline, which make builds ahead of release 1.2's.
 [frozen]
-start = "build/srh_top$outline/eco/final.def"
-keep = ["base_layers", "pins", "pin_order", "outline"]
-reason = "release 1.1 takes the spaced entry lines as a metal-only change on the signed-off release 1.0 layout"
+start = "build/srh_top$outline/entry/final.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "release 1.2 recovers area and power in the spine of the signed-off release 1.1 top, whose outline and pins the chip has"
 
 [[macro]]
 name = "fakeram_256x64"

@@ -4,7 +4,9 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] layout_constraints.tcl]
 
 set corners {slow typical fast}
-open_top_stage 9_route $corners
+# Release 1.2 ends on its hold trim and power recovery
+set source_stage [expr {[info exists ::env(FINAL_SOURCE)] ? $::env(FINAL_SOURCE) : "9_route"}]
+open_top_stage $source_stage $corners
 set block [ord::get_db_block]
 
 # Fill every row

@@ -11,12 +11,27 @@ read_top_constraints
 set_top_wires
 set_top_repair
 
+# Give the entry lines their spaced rule from the first route on, in release 1.2
+set release12 [expr {[info exists ::env(RELEASE)] && $::env(RELEASE) eq "1.2"}]
+if {$release12} {
+    source [file join [file dirname [info script]] entry_spacing.tcl]
+}
+
 # Route and report congestion
 set_global_routing_layer_adjustment $route_layers $route_adjustment
 set guides $build_dir/8_global_route.guide
 set congestion $build_dir/reports/8_global_route.congestion.rpt
 global_route -guide_file $guides -congestion_report_file $congestion -allow_congestion -verbose
 estimate_parasitics -global_routing
+
+# Read the constraints again on the routes, in release 1.2
+# The port budgets take their reference register's clock arrival as they are read, and read on the tree's cell
+# delays alone they picked a register 22 ps after the mean in the reduced outline, whose output hold then took
+# some 13,000 buffers at this stage.
+if {$release12} {
+    read_top_constraints
+    estimate_parasitics -global_routing
+}
 report_corners 8_global_route_first $corners
 
 # Repair on the routes' parasitics at both corners and route the changes again
@@ -32,6 +47,10 @@ global_route -end_incremental -congestion_report_file $congestion
 # The update after the first repair routes only the changed nets, and left some hundred gcells one track over.
 global_route -congestion_report_file $congestion -allow_congestion
 estimate_parasitics -global_routing
+if {$release12} {
+    read_top_constraints
+    estimate_parasitics -global_routing
+}
 global_route -start_incremental
 router_repair_setup 0
 repair_timing -hold -hold_margin $hold_margin

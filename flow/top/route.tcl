@@ -20,6 +20,12 @@ detailed_route -bottom_routing_layer M1 -top_routing_layer M7 -output_drc $build
 # scan_en is left free here too, so that the repair sees the scan enable's slew.
 set hold_margin 10
 set_extraction_rules_file $platform/rcx_patterns.rules
+
+# Read the constraints again on extracted wires in release 1.2, so that the port budgets' reference is the routed one
+if {[info exists ::env(RELEASE)] && $::env(RELEASE) eq "1.2"} {
+    extract_parasitics -for_timing
+    read_top_constraints
+}
 unset_case_analysis [get_ports scan_en]
 router_repair_routed $hold_margin M7
 set_case_analysis 0 [get_ports scan_en]

@@ -144,14 +144,15 @@ $(TOP_ECO)/final.gds: $(TOP_BUILD)/stamps/eco_gds.sum
 # TOP_RELEASE=1.0 leaves the stage out, and sign-off, hand-off and pictures then read release 1.0's layout, which
 # the stages above build in either case. The release 1.0 database is a prerequisite, so that the stage takes it
 # as the ECO above leaves it.
-TOP_RELEASE ?= 1.1
-ifeq ($(filter 1.0 1.1,$(TOP_RELEASE)),)
-$(error TOP_RELEASE is 1.0 or 1.1, not '$(TOP_RELEASE)')
+TOP_RELEASE ?= 1.2
+ifeq ($(filter 1.0 1.1 1.2,$(TOP_RELEASE)),)
+$(error TOP_RELEASE is 1.0, 1.1 or 1.2, not '$(TOP_RELEASE)')
 endif
 TOP_ENTRY := $(TOP_BUILD)/entry
-TOP_LAYOUT := $(if $(filter 1.0,$(TOP_RELEASE)),$(TOP_ECO),$(TOP_ENTRY))
+TOP_R12 := $(TOP_BUILD)/release12
+TOP_LAYOUT := $(if $(filter 1.0,$(TOP_RELEASE)),$(TOP_ECO),$(if $(filter 1.1,$(TOP_RELEASE)),$(TOP_ENTRY),$(TOP_R12)))
 # Sign-off reads the layout folder named by its variable layout
-TOP_SIGNOFF_VARS := $(if $(filter 1.0,$(TOP_RELEASE)),-D layout=eco)
+TOP_SIGNOFF_VARS := $(if $(filter 1.0,$(TOP_RELEASE)),-D layout=eco,$(if $(filter 1.1,$(TOP_RELEASE)),-D layout=entry))
 
 $(eval $(call top_stamp,entry,$(TOP_ECO)/final.odb flow/top/entry.tcl flow/top/entry_spacing.tcl flow/top/tree.tcl flow/top/layout_constraints.tcl $(TOP_SDC_FUNC) $(TOP_COMMON),$(TOP_SETTINGS)))
 $(TOP_ENTRY)/final.odb $(TOP_ENTRY)/final.def $(TOP_ENTRY)/final.v &: $(TOP_BUILD)/stamps/entry.sum
@@ -165,8 +166,44 @@ $(TOP_ENTRY)/final.gds: $(TOP_BUILD)/stamps/entry_gds.sum
 	@mv -f $@.tmp $@
 	@grep '^gds:' $(TOP_ENTRY)/logs/gds.log
 
-# The layout of the release at hand, with its GDS: release 1.0's ECO, or release 1.1's entry-line ECO after it
-top-eco: $(TOP_LAYOUT)/final.gds
+# Release 1.2: the spine laid out again from release 1.1's placement, in a folder of its own
+# The outline, pins, grid, scan and placement are release 1.1's, whose layout make builds first, since sign-off
+# holds the pins and outline to it. The tree, its hold padding and the routes are new, and the entry lines take
+# their spaced rule from the first route on.
+$(TOP_R12)/6_detail_place.odb: $(TOP_BUILD)/6_detail_place.odb
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Arguments: the stage's name, the stage before it, the scripts that it reads besides the common ones, the script
+# that runs it, and settings for the script
+define top12_stage
+$(eval $(call top_stamp,release12_$(1),$(2) $(3) $(TOP_COMMON),$(TOP_SETTINGS) $(5)))
+$(TOP_R12)/$(1).odb: $(TOP_BUILD)/stamps/release12_$(1).sum
+	@mkdir -p $(TOP_R12)/logs $(TOP_R12)/reports
+	env $$(TOP_ENV) BUILD_DIR=$(TOP_R12) $(5) $$(PNR) -log $(TOP_R12)/logs/$(1).log flow/top/$(4).tcl
+endef
+$(eval $(call top12_stage,7_cts,$(TOP_R12)/6_detail_place.odb $(TOP_SDC_FUNC),flow/top/cts_trunk.tcl flow/top/tree.tcl flow/top/layout_constraints.tcl,cts_trunk,RELEASE=1.2))
+$(eval $(call top12_stage,8_global_route,$(TOP_R12)/7_cts.odb $(TOP_SDC_FUNC),flow/top/global_route.tcl flow/top/entry_spacing.tcl flow/top/tree.tcl flow/top/layout_constraints.tcl,global_route,RELEASE=1.2))
+$(eval $(call top12_stage,9_route,$(TOP_R12)/8_global_route.odb $(TOP_SDC_FUNC),flow/top/route.tcl flow/top/tree.tcl flow/top/layout_constraints.tcl,route,RELEASE=1.2))
+$(eval $(call top12_stage,10_recover,$(TOP_R12)/9_route.odb $(TOP_SDC_FUNC),flow/top/recover.tcl flow/top/tree.tcl flow/top/layout_constraints.tcl,recover,RELEASE=1.2))
+
+$(eval $(call top_stamp,release12_final,$(TOP_R12)/10_recover.odb flow/top/final.tcl flow/top/tree.tcl flow/top/layout_constraints.tcl $(TOP_COMMON),$(TOP_SETTINGS)))
+$(TOP_R12)/final.odb $(TOP_R12)/final.def $(TOP_R12)/final.v &: $(TOP_BUILD)/stamps/release12_final.sum
+	env $(TOP_ENV) BUILD_DIR=$(TOP_R12) FINAL_SOURCE=10_recover $(PNR) -log $(TOP_R12)/logs/final.log flow/top/final.tcl
+
+$(eval $(call top_stamp,release12_gds,$(TOP_R12)/final.def flow/top/gds.py $(TOP_VIEWS_STAMP),$(TOP_OUTLINE),$(TOP_PIPE_GDS)))
+$(TOP_R12)/final.gds: $(TOP_BUILD)/stamps/release12_gds.sum
+	env FLOW_HOME=$(FLOW_HOME) PIPE_LEF=$(TOP_LEF) PIPE_GDS=$(TOP_PIPE_GDS) \
+		python3 flow/top/gds.py $(TOP_R12)/final.def $@.tmp > $(TOP_R12)/logs/gds.log 2>&1 || { tail -20 $(TOP_R12)/logs/gds.log; exit 1; }
+	@mv -f $@.tmp $@
+	@grep '^gds:' $(TOP_R12)/logs/gds.log
+
+$(TOP_R12)/final.png: $(TOP_R12)/final.def flow/top/picture.tcl
+	$(call TOP_PICTURE,$@,$(TOP_R12)/final.def,routed)
+
+# The layout of the release at hand, with its GDS: release 1.0's ECO, release 1.1's entry-line ECO after it, or
+# release 1.2's layout, which needs release 1.1's for sign-off's frozen pins and outline
+top-eco: $(TOP_LAYOUT)/final.gds $(if $(filter 1.2,$(TOP_RELEASE)),$(TOP_ENTRY)/final.def)
 
 # Feed points of the power grid for sign-off, one file an outline, generated from the grid stage's report
 TOP_POWER_TOML := signoff/srh_top$(TOP_SUFFIX).power.toml
