@@ -5,7 +5,11 @@ The plan was reviewed against the requirements by working concrete cases
 through it. Each case below failed on the plan as first written, or was
 reported and shown not to fail. The table gives the fix now in the
 specification and the test or run that covers it. Bench runs are named by
-their plusargs (``test=NAME``).
+their plusargs (``test=NAME``). Rows D1 to D8 review release 1.2's clock
+plan (the specification, section Clock tree). They were worked with the
+requirements and the changed plan alone, by a reviewer with no part in the
+plan, through skew to the far partitions in both outlines, the port
+registers, scan shift and hold at the edges.
 
 .. list-table::
    :header-rows: 1
@@ -195,3 +199,76 @@ their plusargs (``test=NAME``).
        pins, pin order and outline kept.
      - ``entry-eco-01``, ``release-03``, ``release-04``; ``make
        check-models`` in both outlines (``handoff-04``).
+   * - D1
+     - serious
+     - Release 1.2's clock plan first stated the spine's registers 40 ps
+       before the partitions' registers. Its own figures gave 61 to 68 ps,
+       and up to 100 ps for the earliest spine register, against about
+       100 ps of setup into the result registers and 65 ps of hold into the
+       partitions' inputs.
+     - The plan gives the measured offset instead: about 60 ps before the
+       partitions' registers in the base outline and level with them in the
+       reduced one, late arrival at SS on the routed layouts. The boundary
+       paths are timed, repaired and signed off as every other path.
+     - Tree report of the final stage (``reports/final.tree.rpt``) in both
+       outlines; sign-off's ``slack`` check at SS and FF.
+   * - D2
+     - serious
+     - Reported: the port registers, balanced among the spine's registers,
+       would lie 47 to 52 ps from a mean that counts the partitions' 20,000
+       registers.
+     - None to the tree. Sign-off's mean, insertion delay and skew count the
+       top's own registers alone, and the plan now says so.
+     - Sign-off's ``clocks`` check (port skew at every corner); the flow's
+       tree report reads 20.6 ps base and 33.7 ps reduced at SS.
+   * - D3
+     - moderate
+     - The 500 ps insertion and 65 ps skew goals did not say which registers
+       they count, and the trunk's first stage (245 um) lay outside the plan's
+       own stage range.
+     - The plan names the top's registers and gives the trunk's stages as
+       routed. The partition pins reach 274 to 296 ps. The trunk takes a root
+       of its own, which brought the reduced outline's spine registers 40 ps
+       earlier, and they still arrive about 50 ps after the base outline's.
+     - Sign-off's ``clock_arrival_clk_core_func_SS_ns`` and
+       ``clock_skew_ns`` goals in both outlines.
+   * - D4
+     - moderate
+     - The plan counted port budgets from three different points: the mean
+       at the port registers, one reference register, and the mean of all
+       registers.
+     - One wording: the mean arrival of the top's registers of the port's
+       clock, given in the constraints as the clock pin of the register
+       nearest it. How early and late arrivals enter the budgets is sign-off's
+       and is unchanged.
+     - Sign-off's ``sdc`` and ``slack`` checks; ``make check-models``.
+   * - D5
+     - moderate
+     - The port reference could move after the constraints were last read:
+       the lane gates are sized after the tree, and the recovery stage could
+       resize tree cells.
+     - Each stage reads the constraints again after sizing and once its wires
+       are estimated or extracted. The recovery stage keeps every tree cell
+       and lane gate as it is.
+     - ``flow/top/recover.tcl``; sign-off's ``clocks`` and ``slack`` checks.
+   * - D6
+     - moderate
+     - Taken cell by cell, the trim could remove two padding cells of one
+       path that each count the other's slack.
+     - Each round takes at most one cell on a net, and the stage then routes
+       the changes, extracts, and repairs hold at both corners to 8 ps.
+     - The stage's log (cells taken out and standing); sign-off's ``slack``
+       check, hold in both modes at every corner.
+   * - D7
+     - minor
+     - The spaced entry line of ``clk_core`` rises on M5, the most resistive
+       of M4 to M7.
+     - None in release 1.2, which keeps release 1.1's entry rule, whose
+       models lie within the 12 ps bound.
+     - ``make check-models`` in both outlines.
+   * - D8
+     - minor
+     - The clock plan gave no tree for ``clk_reg``.
+     - The plan states it: its own tree from its port over the register
+       half of the register port.
+     - Sign-off's ``clocks`` check and the ``reg_*`` port budgets.

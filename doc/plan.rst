@@ -450,10 +450,101 @@ partition ports                   500 ps on each side of the boundary, because t
                                   and drives its outputs from its last
 ================================  ==================================================
 
-Port budgets count from the mean clock arrival at the port registers. The only
+Port budgets count from the mean clock arrival at the top's registers of the
+port's clock. The constraints give it as a reference pin, the clock pin of the
+register nearest that mean, which is picked as they are read. The only
 timing exceptions are the crossing between ``clk_reg`` and ``clk_core`` and the
 asynchronous reset pins, each bounded by a maximum delay with no hold check.
 There is no multicycle path.
+
+Clock tree
+~~~~~~~~~~
+
+``clk_core`` enters at the foot of the central channel on the south edge. The
+channel has no rows, so the port's line runs about 125 um on M4 to M6 under the
+spaced entry rule to the root buffer at the spine's south edge. From the root
+the tree has two parts of its own:
+
+* The partition trunk, an H on M6 and M7 with a root of its own beside the
+  spine tree's root, so that its 500 um of wire does not load the spine's
+  tree. One ``BUFx24`` branch buffer a half stands on the spine's centre line
+  midway between its two columns of partitions, and one ``BUFx16f`` tap a
+  column stands on the centre line at the column's clock pins. Each tap drives
+  the two facing partitions (pipes ``p`` and ``p + 4``), whose pins lie 50 um
+  below and above it. Every partition is four cells from the port.
+* The spine tree, built by the tree builder over the 6,095 ``clk_core``
+  registers and the 34 lane gates, with the partitions' pins taken off the net
+  while it is built.
+
+Both parts use LVT cells, and the lane gates are LVT too. LVT is not limited by
+the specification, and at SS an LVT buffer is about a fifth faster than its
+RVT twin. The tree holds about 400 cells.
+
+The partitions' pins are the farthest sinks in delay, because each partition's
+own tree adds 261 to 268 ps behind its pin (its timing view's clock tree path
+at SS). Every pin lies 245 um along the spine from the root to its branch
+buffer, 98 um on to its tap and 50 um across to the pin, so its path is set by
+wire. M6 and M7 have 11.9 and 12.5 ohm/um against 19.3 on M5, and a stage of
+100 to 250 um of M6 behind an LVT ``BUFx24`` or ``BUFx16f`` costs 40 to 100 ps
+at SS. The trunk's root and three stages put the pins at 274 to 296 ps from
+the port on the routed layouts, against 386 ps in release 1.1, and the
+partitions' registers at about 550 ps.
+
+The spine's registers are balanced among themselves alone. Spread over 820 um
+and behind 34 gates, they get about ten levels from the builder. Its own
+spacing stacked more between the root and the strips, so it may place its
+buffers up to 180 um apart and clusters up to 40 registers within 80 um. The
+offset between the spine's and the partitions' registers counts only in the
+boundary paths: retime registers into the partitions' inputs, and the
+partitions' outputs into the result registers. On release 1.2's routed
+layouts the spine's registers come about 60 ps before the partitions' in the
+base outline and level with them in the reduced one (late arrival at SS on
+the router's extraction). The boundary paths had about 100 ps of setup at SS
+and 55 ps of hold at FF to spare on the first layout of this tree, and they
+are signed off as every other path.
+
+Sign-off's insertion delay and skew count the top's own registers alone, not
+the partitions' pins or registers. The insertion delay is their mean clock
+arrival, midway between early and late, and the skew their spread. Both goals
+of release 1.2 (500 ps and 65 ps at SS) are set on these figures.
+
+The port registers are balanced to the mean of the top's ``clk_core``
+registers within the sign-off bound of 50 ps, and the lane gates are sized by
+their load after the tree is built. ``clk_reg`` has a tree of its own from its
+port, beside ``clk_core``'s, over the register half of the register port.
+Because the reference register is picked as the constraints are read, each
+layout stage reads them again once the stage's wires are estimated or
+extracted.
+Read on the tree's cell delays alone, the reference came out 22 ps late in the
+reduced outline, and output hold then took about 13,000 buffers in release
+1.1.
+
+Spine repeaters
+~~~~~~~~~~~~~~~
+
+The lanes' hops run up to 350 um on M4 and M6 between registers. With the
+router's layer values (M4 20.3 ohm/um and 0.189 fF/um, M6 11.9 ohm/um and
+0.176 fF/um), a hop of length ``L`` has a distributed wire delay of about
+0.38 r c L^2, 180 ps for 350 um of M4. A repeater pays for itself where that
+term over its segment equals its own delay, about 25 ps for a ``BUFx4`` at
+SS, which gives a spacing of about 130 um on M4 and 180 um on M6. A hop of
+200 to 350 um then wants one or two repeaters, and the spine's some 11,700
+hops want about 20,000. The release 1.1 layouts hold 14,523 repeaters from
+global placement (inverter pairs and buffers), 2,101 turn repeaters at the
+spine's corners and some 5,000 slew buffers, about two a hop, so the repeaters
+follow the wire and release 1.2 leaves their plan as it is. The excess lay in
+hold padding (8,554 cells base and 18,293 reduced), which the tree and the
+stages below remove.
+
+Hold padding is sized at the tree stage on propagated clocks and at global
+route with a margin of 10 ps, and much of what it adds on the global routes'
+estimate is not needed on the routed wires. A last stage on the routed database first gives setup slack beyond
+40 ps back as smaller or slower cells, leaving the tree's cells and the lane
+gates as they are. It then takes out every padding cell whose path keeps
+12 ps of hold beyond the cell's own delay, one cell a net in each of three
+rounds, routes the changes and repairs setup and hold with a hold margin of
+8 ps. The margins are the sign-off hold target of 5 ps plus the few ps that
+sign-off's extraction reads below the router's.
 
 Hand-off views
 ~~~~~~~~~~~~~~
