@@ -534,17 +534,22 @@ global placement (inverter pairs and buffers), 2,101 turn repeaters at the
 spine's corners and some 5,000 slew buffers, about two a hop, so the repeaters
 follow the wire and release 1.2 leaves their plan as it is. The excess lay in
 hold padding (8,554 cells base and 18,293 reduced), which the tree and the
-stages below remove.
+stages below remove. The slew and repeater buffers that placement put in for
+ideal clocks are taken out at global route and put back where the routes'
+slew and setup need them, which leaves about 2,000 fewer.
 
 Hold padding is sized at the tree stage on propagated clocks and at global
 route with a margin of 10 ps, and much of what it adds on the global routes'
-estimate is not needed on the routed wires. A last stage on the routed database first gives setup slack beyond
-40 ps back as smaller or slower cells, leaving the tree's cells and the lane
-gates as they are. It then takes out every padding cell whose path keeps
-12 ps of hold beyond the cell's own delay, one cell a net in each of three
-rounds, routes the changes and repairs setup and hold with a hold margin of
-8 ps. The margins are the sign-off hold target of 5 ps plus the few ps that
-sign-off's extraction reads below the router's.
+estimate is not needed on the routed wires. A last stage on the routed
+database first gives setup slack beyond 30 ps back as smaller or slower
+cells, the turn repeaters and the registers that setup repair made larger
+included, and leaves the tree's cells and the lane gates as they are. It
+then takes out every padding cell whose path keeps 12 ps of hold beyond the
+cell's own delay, one cell a net in each of three rounds, routes the changes
+and repairs setup and hold with a hold margin of 8 ps. The hold margins are
+the sign-off hold target of 5 ps plus the few ps that sign-off's extraction
+reads below the router's, and the router reads setup about 15 ps below
+sign-off.
 
 Hand-off views
 ~~~~~~~~~~~~~~

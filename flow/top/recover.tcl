@@ -49,15 +49,32 @@ puts "flow: $cells_before hold cells from the tree and route stages"
 
 # Give the setup slack beyond the margin back as smaller and slower cells
 # The tree in LVT left most paths with some 100 ps at the slow corner. The margin keeps what the route after the
-# changes and sign-off's extraction take.
+# changes takes, and the router's extraction reads setup some 15 ps below sign-off's.
 # The clock tree and the lane gates keep their cells, so that the port budgets' reference stays where it was read.
-set recovery_margin 40
+# The turn repeaters of global placement may be sized now, since their dont_touch only kept them through placement.
+set recovery_margin 30
+unset_dont_touch [get_cells -quiet turn*]
 foreach inst [$block getInsts] {
     if {[regexp {^(clkbuf|pipe_clock)} [$inst getName]] || [string match ICG* [[$inst getMaster] getName]]} {
         set_dont_touch [get_cells [string map {\\ ""} [$inst getName]]]
     }
 }
 repair_timing -recover_power 100 -setup_margin $recovery_margin
+
+# Take the registers that setup repair made larger back to the smallest size that keeps the margin
+set registers_sized 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(SDFHx)[2-4](_ASAP7_75t_\w+)$} $master -> family flavour]} continue
+    set name [string map {\\ ""} [$inst getName]]
+    replace_cell $name ${family}1$flavour
+    if {[get_property [get_pins $name/QN] slack_max] < $recovery_margin} {
+        replace_cell $name $master
+    } else {
+        incr registers_sized
+    }
+}
+puts "flow: $registers_sized registers back to their smallest size"
 report_slack recovered
 
 # Take out the padding that routed timing shows unneeded
