@@ -44,8 +44,16 @@ global_route -start_incremental
 if {$release12} {
     set repeaters {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[regexp {^(load_slew|rebuffer)} [$inst getName]] && [string match BUF* [[$inst getMaster] getName]] &&
-            ![$inst isDoNotTouch]} {
+        if {![regexp {^(load_slew|rebuffer)} [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]] ||
+            [$inst isDoNotTouch]} continue
+        # Keep a buffer that stands at a port, because sign-off wants one between every port and its logic
+        set at_port 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]]} {
+                set at_port 1
+            }
+        }
+        if {!$at_port} {
             lappend repeaters [$inst getName]
         }
     }

@@ -103,6 +103,13 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 puts "flow: $removed_total of $cells_before hold cells taken out"
 
+# Mend slew with a wider margin than the other stages
+# After the recovery, sign-off read up to 0.332 ns on long nets that the router's extraction had within 85% of the
+# 0.32 ns limit.
+unset_case_analysis [get_ports scan_en]
+router_repair_design 25
+set_case_analysis 0 [get_ports scan_en]
+
 # Route the changed nets again
 global_route -start_incremental
 detailed_placement
