@@ -49,7 +49,7 @@ if {$release12} {
         # Keep a buffer that stands at a port, because sign-off wants one between every port and its logic
         set at_port 0
         foreach iterm [$inst getITerms] {
-            if {[$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]]} {
+            if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]]} {
                 set at_port 1
             }
         }
