@@ -541,15 +541,16 @@ slew and setup need them, which leaves about 2,000 fewer.
 Hold padding is sized at the tree stage on propagated clocks and at global
 route with a margin of 10 ps, and much of what it adds on the global routes'
 estimate is not needed on the routed wires. A last stage on the routed
-database first gives setup slack beyond 30 ps back as smaller or slower
+database first gives setup slack beyond 45 ps back as smaller or slower
 cells, the turn repeaters and the registers that setup repair made larger
 included, and leaves the tree's cells and the lane gates as they are. It
 then takes out every padding cell whose path keeps 12 ps of hold beyond the
 cell's own delay, one cell a net in each of three rounds, routes the changes
 and repairs setup and hold with a hold margin of 8 ps. The hold margins are
 the sign-off hold target of 5 ps plus the few ps that sign-off's extraction
-reads below the router's, and the router reads setup about 15 ps below
-sign-off.
+reads below the router's. The setup margin covers the release's setup goal of
+26 ps and the 9 ps by which sign-off read setup below the router on the first
+signed layout.
 
 Hand-off views
 ~~~~~~~~~~~~~~

@@ -1,3 +1,86 @@
+Release 1.2 (in progress)
+=========================
+
+Release 1.2 lays the spine out again inside release 1.1's outline and pins, to
+recover the area and power that release 1.1's clock tree and hold padding
+took. The partitions stay release 1.1's byte for byte. It is not released:
+its first sign-off run, on the base outline, failed (``top-recovery-01``).
+
+The change and its cause
+------------------------
+
+Release 1.1's tree builder balanced the spine's registers to the partitions'
+own insertion delay and stacked ten to twelve levels of RVT buffers, so the
+spine's registers arrived at 627 ps at SS, and the 5% derates on that tree
+set the hold padding at every port. The route stages also picked the port
+budgets' reference register before any wire estimate: 22 ps after the mean
+in the reduced outline, where output hold then took about 13,000 buffers
+(``spine-breakdown-01``). Release 1.2 takes the partitions off the clock
+while the spine's tree is built in LVT, hangs them on an H trunk of four LVT
+cells from the port, reads the constraints again on every stage's wires,
+buffers the long wires afresh at global route, and ends with a stage that
+gives setup beyond a margin back, takes out hold padding that routed timing
+shows unneeded, and repairs what falls short. The specification's Clock tree
+and Spine repeaters sections give the plan and its derivation, and the design
+review's rows D1 to D8 its review.
+
+Before and after
+----------------
+
+Base outline, sign-off on release 1.1's and release 1.2's attempt 8 layouts
+(reduced outline: the router's figures, not yet signed off). The cells are
+the spine's, without fill and taps, from the routed databases.
+
+=================================  ==============  ==============  ==============  ==============
+figure                             1.1 base        1.2 base        1.1 reduced     1.2 reduced
+=================================  ==============  ==============  ==============  ==============
+cells                              44,186          38,028          54,666          40,471
+buffers and delay cells            19,130          12,625          29,252          14,792
+hold cells                         8,554           3,786           18,293          5,801
+cell area (um2)                    5,101           4,331.5         5,947           4,529
+power at the workload (mW)         499.4           498.07          501.8           501.33 (attempt 5)
+spine power: clock / sequential /  3.89 / 10.78 /  3.86 / 10.35 /  3.70 / 10.73 /  4.03 / 10.75 /
+combinational (mW)                 16.25           15.39           18.15           16.29 (attempt 3)
+``clk_core`` insertion at SS (ps)  627.1           486.7           546.4           517.3 (router)
+clock skew at SS (ps)              65.7            55.2            94.2            68.6 (router)
+top setup at SS (ps)               +26.0           +23.4           +60.6           +32.4 (router)
+top hold at FF (ps)                +10.9           +10.1           +9.8            +8.5 (router)
+wire length (um)                   1,614,050       1,622,300       1,664,639       not measured
+global-route overflow (tracks)     32              3 (attempt 6)   66              32 (attempt 6)
+=================================  ==============  ==============  ==============  ==============
+
+Every slack and power figure rests on the SRAMs' typical-only view and is an
+estimate. The router's figures are its own extraction, which read setup 9 ps
+above sign-off on the base layout.
+
+Views
+-----
+
+No release 1.2 view has been built: ``make handoff`` and ``make
+check-models`` have not run on its layouts, and no checksum file is kept for
+them yet. The partitions' views are release 1.1's, byte for byte
+(``top-recovery-01`` gives their hashes). Release 1.1's ECO DEFs rebuild byte
+for byte with ``TOP_RELEASE=1.1`` (``c017c998`` base, ``53091513``
+reduced), as a clean clone showed (``top-recovery-01``).
+
+What stays open
+---------------
+
+- The base sign-off run failed on one DRC marker (V0.M1.AUX.3 inside an
+  ``OAI22x1``), whose cause was not found, and on slew at three pins, two
+  port buffers and setup at SS, each with a fix in the flow that has not yet
+  been signed off.
+- The reduced outline has not been signed off. On the router's figures its
+  spine tree is about 50 ps later than the base one's, with two more levels
+  from the tree builder, so its insertion delay (517 ps) and skew (69 ps)
+  miss the goals of 500 and 65 ps, and its buffers and delay cells stand 17%
+  above the base outline's, against the goal of 10%.
+- The power goal (5 mW below release 1.1) is not met after three attempts
+  and stands in ``signoff/pending``: the spine's power is its registers and
+  the switching of the lanes' long wires.
+- ``--release`` runs, the hand-off, the model check and ``make signoff`` on a
+  clean checkout of a release commit remain to be run.
+
 Release 1.1
 ===========
 

@@ -256,3 +256,27 @@ tracks, and area is the die's.
      - n/a
      - n/a
      - 819.50 x 350.46, 819.50 x 332.64
+   * - ``spine-breakdown-01``
+     - srh_top, both outlines
+     - release 1.1's spine by cell kind, stage, lane and net class, hold
+       cells and power by group; the reduced outline's extra cells are
+       output hold padding at global route, timed against a reference
+       register picked on cell delays alone
+     - 0 (worst +22.8 ps behind hold cells, base, router)
+     - 0
+     - n/a
+     - 32 base, 66 reduced
+     - n/a
+     - 819.50 x 350.46, 819.50 x 332.64
+   * - ``top-recovery-01``
+     - srh_top, both outlines
+     - release 1.2: LVT tree with partition trunk, constraints read on
+       wires, hold trim and power recovery, eight attempts to the final
+       database; base sign-off of attempt 8 failed on one DRC marker, slew,
+       port buffers, setup and power goals
+     - 0 (worst +23.4 base, sign-off)
+     - 0
+     - +10.1 base (FF, sign-off)
+     - 3 base, 32 reduced (attempt 6)
+     - 1 (base, sign-off)
+     - 819.50 x 350.46, 819.50 x 332.64

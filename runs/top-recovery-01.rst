@@ -213,3 +213,103 @@ the tree 3.8 to 4.0 mW, repeaters and slew buffers (which drive the lanes'
 long wires) 14.4 to 15.1 mW, and hold padding 1.0 to 1.1 mW, down from 1.3
 and 2.7 mW. The wires' switching sets most of the spine's power, and it
 follows the lanes' length, which the floorplan fixes.
+
+Rebuild from a clean clone
+--------------------------
+
+A clean clone of commit ``83c0fc9``, with ``build/`` linked to an empty
+folder, ran ``make pipe`` in both outlines, ``make top-synth``, then in each
+outline ``make top-gds``, ``make top-eco TOP_RELEASE=1.1`` and ``make
+top-eco top-power-sources`` (00:08 to 00:30 UTC on 2026-12-25). Release 1.1's
+and release 1.0's ECO DEFs came out byte for byte as released, and release
+1.2's DEFs equal those of the working build that sign-off judged (sha256,
+first twelve digits):
+
+===============================  ================  ================
+DEF                              base              reduced
+===============================  ================  ================
+release 1.0, ``eco/``            ``9bf2b7fe328c``  ``ef779e66936c``
+release 1.1, ``entry/``          ``c017c9985040``  ``53091513e72e``
+release 1.2, ``release12/``      ``4b27b2c48c2e``  ``8c8838bc5622``
+===============================  ================  ================
+
+The partitions are release 1.1's. Their views in both builds hash as in
+``runs/release-03.base.sha256`` and ``runs/release-03.reduced.sha256``:
+
+=====================  ================  ================
+view                   base              reduced
+=====================  ================  ================
+``srh_pipe.lef``       ``1da6f9b604ab``  ``2fc0d5d36505``
+``srh_pipe_SS.lib``    ``affee2081e55``  ``433d7e3e6b6b``
+``srh_pipe_TT.lib``    ``ea72f297318e``  ``02e9b7407d0e``
+``srh_pipe_FF.lib``    ``6256e458b99f``  ``902d2c7a5931``
+=====================  ================  ================
+
+Sign-off of attempt 8, base outline
+-----------------------------------
+
+``signoff run signoff/srh_top.toml --record -j 12 --out
+build/signoff/record12_base`` on attempt 8's base layout (``final.def``
+sha256 ``4b27b2c48c2e``), with both partitions' ``--record`` runs of this
+build (SIGNOFF PASS, 28 checks each), 00:05 to 01:33 UTC (5,281 s)::
+
+    PASS  frozen       3 of 3 items passed, 483 s
+    FAIL  drc          3 of 4 items passed, 2584 s
+          fail rule/V0.M1.AUX.3: 1 of 'V0 must exactly be the same width as M1 along the direction
+          perpendicular to the M1 length' at (151.33, 217.75) in srh_top; stock blocks have none
+    FAIL  electrical   10 of 13 items passed, 2778 s
+          fail slew/func/SS: 3 pins over; worst turn41/A 0.3319 ns (at most 0.32),
+          u_lane0.west_data_q[33]$_DFF_P_/SI 0.3249 ns (at most 0.32)
+          fail port_buffers: 2 ports meet logic with no buffer or pad between: reg_addr[13], reg_addr[15]
+    PASS  slack        42 of 42 items passed, 2779 s
+    PASS  clocks       16 of 16 items passed, 4102 s
+    PASS  ir           2 of 2 items passed, 4577 s
+    PASS  routing      6 of 6 items passed, 5267 s
+    FAIL  goals        7 of 9 items passed, 0 s
+          fail power_mw: 498.07 (at most 494.4)
+          fail setup_slack_ns: 0.023432 (at least 0.026)
+    SIGNOFF FAIL srh_top (not signed off): 27 passed; failed: drc, electrical, goals
+
+=====================================  ===========  ===========  ==========
+figure (sign-off, base)                release 1.1  attempt 8    goal
+=====================================  ===========  ===========  ==========
+spine cell area (um2)                  5,101        4,331.5      4,336
+power at the workload (mW)             499.4        498.07       494.4
+``clk_core`` insertion at SS (ps)      627.1        486.7        500
+clock skew at SS (ps)                  65.7         55.2         65
+top setup at SS (ps)                   +26.0        +23.4        +26.0
+top hold at FF (ps)                    +10.9        +10.1        +5
+port-register skew at SS (ps)          39.6         23.9         50
+IR drop, worst rail                    1.56%        1.30%        2.0%
+wire length (um)                       1,614,050    1,622,300
+=====================================  ===========  ===========  ==========
+
+The spine's own power fell from 30.9 to 29.6 mW: registers 10.3 mW, the tree
+3.9 mW, combinational 15.4 mW. The rest is the eight partitions' 468.5 mW
+from their own runs.
+
+Four things failed, and each has a cause and a fix in the flow:
+
+* ``port_buffers``: the global route stage took out two register-port input
+  buffers with placement's repeaters. Buffers at a port now stay (the first
+  form of that check counted supply pins and kept every buffer, and was
+  corrected).
+* Slew: after the recovery, sign-off read 0.332 ns on a turn repeater's input
+  and 0.325 ns on a scan input, where the router's last repair had them
+  within 85% of the 0.32 ns limit. The recovery stage now repairs slew at a
+  25% margin before its route.
+* Setup: the router read +32.0 ps on this layout and sign-off +23.4 ps, so
+  the recovery's margin of 30 ps gave away too much. It is now 45 ps.
+* DRC: one V0 marker inside an ``OAI22x1`` (``_18515_``) beside two slew
+  buffers, on the deck's fifth of the windows. Its cause was not found; the
+  next layout is routed again and judged again.
+
+With the first two fixes and the 30 ps margin the router read +24.7 ps in
+the base outline, 4,354 um2 and 3,650 hold cells; a sign-off run of that
+layout (``c4cc827``) was started on a clean clone and is not recorded here.
+With the 45 ps margin, run on the same routed databases through the last
+stage alone, the router read setup +50.0 ps base and +36.5 ps reduced, hold
++8.7 and +8.2 ps at FF, and 4,348 um2 base (12 over the goal) and 4,554 um2
+reduced, with 3,659 and 5,679 hold cells. That layout has not been signed
+off. The reduced outline's layouts were not signed off in this session. The figures rest on the SRAMs'
+typical-only view and are estimates.

@@ -49,10 +49,11 @@ puts "flow: $cells_before hold cells from the tree and route stages"
 
 # Give the setup slack beyond the margin back as smaller and slower cells
 # The tree in LVT left most paths with some 100 ps at the slow corner. The margin keeps what the route after the
-# changes takes, and the router's extraction reads setup some 15 ps below sign-off's.
+# changes takes and the 26 ps of the release's setup goal: at a margin of 30 ps the router read +32.0 ps where
+# sign-off read +23.4 ps.
 # The clock tree and the lane gates keep their cells, so that the port budgets' reference stays where it was read.
 # The turn repeaters of global placement may be sized now, since their dont_touch only kept them through placement.
-set recovery_margin 30
+set recovery_margin 45
 unset_dont_touch [get_cells -quiet turn*]
 foreach inst [$block getInsts] {
     if {[regexp {^(clkbuf|pipe_clock)} [$inst getName]] || [string match ICG* [[$inst getMaster] getName]]} {
