@@ -147,7 +147,12 @@ first a ``BUFx4`` that took 76 ps beside the root. The trunk hung on the
 spine tree's root, and its 500 um of wire slowed that root. With a root of its
 own for the trunk the tree stage read the spine's registers 21 ps earlier in
 the base outline and 40 ps earlier in the reduced one, and the partitions'
-pins 30 to 40 ps later.
+pins 30 to 40 ps later. A further trial put a buffer on the port's line at
+the spine's centre ahead of the tree builder: at the tree stage it brought
+the reduced outline's registers 48 ps earlier (mean of all 558 against 607
+ps) and the base outline's 37 ps later (592 against 555 ps). It changes the
+builder's topology rather than a cause, so it was not taken, and the reduced
+tree's two extra levels stay open.
 
 Attempt 5 on the final databases:
 
