@@ -28,7 +28,8 @@ Before and after
 ----------------
 
 Base outline, sign-off on release 1.1's and release 1.2's attempt 8 layouts
-(reduced outline: the router's figures, not yet signed off). The cells are
+(reduced outline: the router's figures on attempt 8, not yet signed off, and
+sign-off's power check on the layout of the committed flow). The cells are
 the spine's, without fill and taps, from the routed databases.
 
 =================================  ==============  ==============  ==============  ==============
@@ -38,7 +39,7 @@ cells                              44,186          38,028          54,666       
 buffers and delay cells            19,130          12,625          29,252          14,792
 hold cells                         8,554           3,786           18,293          5,801
 cell area (um2)                    5,101           4,331.5         5,947           4,529
-power at the workload (mW)         499.4           498.07          501.8           501.33 (attempt 5)
+power at the workload (mW)         499.4           498.07          501.8           500.04
 spine power: clock / sequential /  3.89 / 10.78 /  3.86 / 10.35 /  3.70 / 10.73 /  4.03 / 10.75 /
 combinational (mW)                 16.25           15.39           18.15           16.29 (attempt 3)
 ``clk_core`` insertion at SS (ps)  627.1           486.7           546.4           517.3 (router)

@@ -316,5 +316,8 @@ With the 45 ps margin, run on the same routed databases through the last
 stage alone, the router read setup +50.0 ps base and +36.5 ps reduced, hold
 +8.7 and +8.2 ps at FF, and 4,348 um2 base (12 over the goal) and 4,554 um2
 reduced, with 3,659 and 5,679 hold cells. That layout has not been signed
-off. The reduced outline's layouts were not signed off in this session. The figures rest on the SRAMs'
+off, but sign-off's power check (``--only power``) read it at 498.28 mW
+base and 500.04 mW reduced, the spine's own 29.8 and 30.8 mW (clock 3.85 and
+4.03, sequential 10.14 and 10.20, combinational 15.81 and 16.61 mW). The
+reduced outline's layouts were not signed off in this session. The figures rest on the SRAMs'
 typical-only view and are estimates.
