@@ -310,8 +310,12 @@ Four things failed, and each has a cause and a fix in the flow:
   next layout is routed again and judged again.
 
 With the first two fixes and the 30 ps margin the router read +24.7 ps in
-the base outline, 4,354 um2 and 3,650 hold cells; a sign-off run of that
-layout (``c4cc827``) was started on a clean clone and is not recorded here.
+the base outline, 4,354 um2 and 3,650 hold cells. A ``--record`` run of that
+layout (``c4cc827``, on a clean clone) had not ended when this record was
+written. By then these checks had passed: ``electrical`` 13 of 13, which
+clears the slew and port-buffer failures, ``drc`` 3 of 3 on its own draw of
+windows, ``slack``, ``clocks``, ``power`` and ``ir``. Its goals, verdict and
+figures are not recorded.
 With the 45 ps margin, run on the same routed databases through the last
 stage alone, the router read setup +50.0 ps base and +36.5 ps reduced, hold
 +8.7 and +8.2 ps at FF, and 4,348 um2 base (12 over the goal) and 4,554 um2
