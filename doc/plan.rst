@@ -529,14 +529,20 @@ router's layer values (M4 20.3 ohm/um and 0.189 fF/um, M6 11.9 ohm/um and
 term over its segment equals its own delay, about 25 ps for a ``BUFx4`` at
 SS, which gives a spacing of about 130 um on M4 and 180 um on M6. A hop of
 200 to 350 um then wants one or two repeaters, and the spine's some 11,700
-hops want about 20,000. The release 1.1 layouts hold 14,523 repeaters from
-global placement (inverter pairs and buffers), 2,101 turn repeaters at the
-spine's corners and some 5,000 slew buffers, about two a hop, so the repeaters
-follow the wire and release 1.2 leaves their plan as it is. The excess lay in
-hold padding (8,554 cells base and 18,293 reduced), which the tree and the
-stages below remove. The slew and repeater buffers that placement put in for
-ideal clocks are taken out at global route and put back where the routes'
-slew and setup need them, which leaves about 2,000 fewer.
+hops want about 20,000. The release 1.1 layouts hold 14,523 repeater cells from
+global placement, 2,101 turn repeaters at the spine's corners and some 5,000
+slew buffers. Of placement's cells, 11,526 in the base outline are inverters
+in pairs side by side (5,763 pairs, 650 um2): each pair does one buffer's
+work in two cells and two stage delays. The excess beyond the wire's need
+lay there and in hold padding (8,554 cells base and 18,293 reduced), which
+the tree and the stages below remove. Placement's slew buffers, repeater
+buffers and inverter pairs were sized for release 1.1's tree and ideal
+clocks. Release 1.2 takes them out at global route, keeping those at ports,
+and the slew and setup repair put buffers back where the routes need them.
+In the base outline 4,999 buffers and 5,763 pairs came out and 7,869 buffers
+went back. That left 8,700 cells and 336 um2 fewer than with the pairs kept,
+and setup on the routed database at +65.3 ps against +50.0 ps
+(``top-recovery-01``, attempt 9).
 
 Hold padding is sized at the tree stage on propagated clocks and at global
 route with a margin of 10 ps, and much of what it adds on the global routes'

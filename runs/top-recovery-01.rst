@@ -130,6 +130,12 @@ database at SS.
      - 3,786 / see below
      - 470.9 / see below
      - 46.1 / see below
+   * - 9: as 8 with the 45 ps recovery margin, slew repair at 25% and port
+       buffers kept; placement's inverter pairs taken out at global route too
+     - 4,012 / 4,181
+     - 3,903 / 5,801
+     - late 496.3 / 549.5
+     - 44.3 / 67.8
 
 Attempt 1 moved the buffers of the south and north inputs to the central
 channels' feet, since their lines take the spaced entry rule and, with the
@@ -194,6 +200,23 @@ through placement, took 38 um2, and putting back to ``SDFHx1`` the 790
 registers that setup repair had made larger and that keep the 30 ps took
 the rest (attempt 8). Attempts 7 and 8 reran only the last stage on attempt
 6's routed database.
+
+Attempt 6 left placement's inverter pairs, since the buffer removal takes
+buffers alone: 12,743 cells named by placement's setup repair stood in the
+base layout, 652.8 um2, nearly all ``INVx1`` and ``INVx2`` side by side, the
+first driving the second alone (5,831 such inverters, and 5,916 of their
+output nets under 5 um). Attempt 9 takes each such pair out at global route
+where neither inverter stands at a port, and joins the second's loads to the
+first's input: 5,763 pairs base and 5,947 reduced. Slew repair then put in
+7,869 and 8,110 buffers, against 5,066 and 5,180 with the pairs kept, and
+setup on the routed database rose from +50.0 to +65.3 ps base and from +36.5
+to +48.0 ps reduced, hold +8.2 and +8.0 ps at FF. The spine's cells fell
+from 38,280 to 29,635 base and from 40,754 to 31,520 reduced. Attempt 9's
+columns above give late arrival at SS, not the mean of all.
+Sign-off's power check (``--only power``) read 496.86 mW base and 498.48 mW
+reduced, 1.42 and 1.56 mW below attempt 8's flow: the spine's own 28.39 mW
+base is registers 10.37, slew buffers 8.50, the tree 3.74, turn repeaters
+2.37, the netlist's own inverters and buffers 1.22 and hold padding 0.94 mW.
 
 Power at the workload
 ---------------------
@@ -312,10 +335,15 @@ Four things failed, and each has a cause and a fix in the flow:
 With the first two fixes and the 30 ps margin the router read +24.7 ps in
 the base outline, 4,354 um2 and 3,650 hold cells. A ``--record`` run of that
 layout (``c4cc827``, on a clean clone) had not ended when this record was
-written. By then these checks had passed: ``electrical`` 13 of 13, which
-clears the slew and port-buffer failures, ``drc`` 3 of 3 on its own draw of
-windows, ``slack``, ``clocks``, ``power`` and ``ir``. Its goals, verdict and
-figures are not recorded.
+written. It ended at 02:57 UTC after 5,159 s with SIGNOFF FAIL, 28
+passed: ``electrical`` 13 of 13, which clears the slew and port-buffer
+failures, and ``drc`` 3 of 3 on its own draw of windows. ``levels`` failed
+because that clone had no ``--record`` run of the partition, and ``goals`` on
+cell area 4,353.8 um2 (at most 4,336) and setup +22.4 ps (at least +26.0).
+Insertion was 471.9 ps, skew 46.3 ps, hold +10.1 ps, port skew 21.4 ps,
+IR drop 1.25%. Its power figure, 29.85 mW, is the spine's alone, since no
+partition run stood in that clone to add the partitions' power, so the power
+goal passed there without meaning.
 With the 45 ps margin, run on the same routed databases through the last
 stage alone, the router read setup +50.0 ps base and +36.5 ps reduced, hold
 +8.7 and +8.2 ps at FF, and 4,348 um2 base (12 over the goal) and 4,554 um2

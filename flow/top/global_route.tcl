@@ -59,6 +59,51 @@ if {$release12} {
     }
     remove_buffers $repeaters
     puts "flow: took out [llength $repeaters] placement buffers to buffer the long wires afresh"
+
+    # Take out placement's inverter pairs as well
+    # Placement's setup repair buffered with two inverters side by side: some 5,800 pairs, 650 um2 of the spine, which
+    # the buffer removal above can't take. A pair goes where the first inverter drives the second alone and neither
+    # stands at a port; its loads join the first inverter's input net.
+    set block [ord::get_db_block]
+    set firsts {}
+    foreach inst [$block getInsts] {
+        if {[string match rebuffer* [$inst getName]] && [string match INV* [[$inst getMaster] getName]]} {
+            lappend firsts [$inst getName]
+        }
+    }
+    proc signal_loads {net} {
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { lappend loads $iterm }
+        }
+        return $loads
+    }
+    set pairs 0
+    foreach name $firsts {
+        set first [$block findInst $name]
+        if {$first eq "NULL" || [$first isDoNotTouch]} continue
+        set input_net [[$first findITerm A] getNet]
+        set middle_net [[$first findITerm Y] getNet]
+        if {$input_net eq "NULL" || $middle_net eq "NULL" || [llength [$input_net getBTerms]] ||
+            [llength [$middle_net getBTerms]]} continue
+        set middle_loads [signal_loads $middle_net]
+        if {[llength $middle_loads] != 1} continue
+        set second [[lindex $middle_loads 0] getInst]
+        if {![string match rebuffer* [$second getName]] || ![string match INV* [[$second getMaster] getName]] ||
+            [$second isDoNotTouch]} continue
+        set output_net [[$second findITerm Y] getNet]
+        if {$output_net eq "NULL" || [llength [$output_net getBTerms]]} continue
+        foreach iterm [signal_loads $output_net] {
+            $iterm disconnect
+            $iterm connect $input_net
+        }
+        odb::dbInst_destroy $first
+        odb::dbInst_destroy $second
+        odb::dbNet_destroy $middle_net
+        odb::dbNet_destroy $output_net
+        incr pairs
+    }
+    puts "flow: took out $pairs inverter pairs of placement"
 }
 repair_top_design
 router_repair_setup 0
