@@ -493,8 +493,17 @@ partitions' registers at about 550 ps.
 The spine's registers are balanced among themselves alone. Spread over 820 um
 and behind 34 gates, they get about ten levels from the builder. Its own
 spacing stacked more between the root and the strips, so it may place its
-buffers up to 180 um apart and clusters up to 40 registers within 80 um. The
-offset between the spine's and the partitions' registers counts only in the
+buffers up to 180 um apart and clusters up to 40 registers within 80 um.
+
+The builder balances the tree to its latest branch, and a gated branch
+starts at its gate. Placement put some gates at one end of their registers:
+the broadcaster's operation gate, which clocks 56 registers along the spine,
+stood 374 um from its farthest register in the reduced outline (200 um in the
+base one), and the builder hung a chain of ``BUFx4`` on it that made it the
+latest branch, 674 ps late at the tree stage against a mean of 636 ps. Each
+gate is therefore placed at the centre of its registers before the tree is
+built, which halves that reach. Every gate, the broadcaster's and the
+register port's included, is then sized by its load. The offset between the spine's and the partitions' registers counts only in the
 boundary paths: retime registers into the partitions' inputs, and the
 partitions' outputs into the result registers. On release 1.2's routed
 layouts the spine's registers come about 60 ps before the partitions' in the

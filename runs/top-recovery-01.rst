@@ -136,6 +136,12 @@ database at SS.
      - 3,903 / 5,801
      - late 496.3 / 549.5
      - 44.3 / 67.8
+   * - 10: as 9, each clock gate placed at its registers' centre before the
+       tree, and every gate sized by its load
+     - 4,216 / 4,040
+     - 4,313 / 3,896
+     - late 513.5 / 486.9
+     - 48.7 / 64.2
 
 Attempt 1 moved the buffers of the south and north inputs to the central
 channels' feet, since their lines take the spaced entry rule and, with the
@@ -217,6 +223,40 @@ Sign-off's power check (``--only power``) read 496.86 mW base and 498.48 mW
 reduced, 1.42 and 1.56 mW below attempt 8's flow: the spine's own 28.39 mW
 base is registers 10.37, slew buffers 8.50, the tree 3.74, turn repeaters
 2.37, the netlist's own inverters and buffers 1.22 and hold padding 0.94 mW.
+
+The reduced outline's tree still came about 50 ps later than the base one's.
+The flow's tree report on the tree stage's database (late arrival at SS,
+placement estimate) read a mean of 580.7 ps base and 635.7 ps reduced, and
+tracing each register's clock path back to the port found the cause: the
+reduced outline's latest branch was the broadcaster's operation gate, an
+``ICGx1`` that clocks 56 registers from 22 to 453 um along the spine. It
+stood 374 um from its farthest register (200 um in the base outline), and the
+builder hung a chain of ``BUFx4`` on it that reached its registers at 674 ps.
+The builder balances the tree to its latest branch, so every other branch was
+padded to it. Trials at the tree stage, each on both outlines (mean and spread
+of late arrival at SS on the tree stage's database, base / reduced):
+
+===================================================  ===============  ===============
+trial                                                base             reduced
+===================================================  ===============  ===============
+attempt 9's tree                                     580.7 / 66.2     635.7 / 71.3
+no ``BUFx4`` in the tree                             585.6 / 82.8     594.3 / 72.4
+gate copies allowed (no effect: logic is kept)       580.7 / 66.2     635.7 / 71.3
+slew aim 40 ps in place of 60                        615.6 / 61.5     604.4 / 72.3
+gates at their registers' centre, all gates sized    594.2 / 66.4     565.5 / 53.2
+same, leaf buffers sized to a 40 ps slew             588.0 / 72.9     556.4 / 54.8
+===================================================  ===============  ===============
+
+Without ``BUFx4`` the reduced tree came earlier, but the base one's spread
+rose; routed, the two read 502.3 / 87.5 ps and 509.4 / 77.7 ps, so it was
+dropped, as were the slew aim and the leaf sizing, which widened the spread.
+Placing each gate at its registers' centre, and sizing every gate by its load
+rather than the lanes' alone (the broadcaster's and the register port's gates
+had stayed ``ICGx1``), is attempt 10: routed, the reduced outline's registers
+came 63 ps earlier and the base outline's 17 ps later. In the base outline the
+moved retime gates left the retime registers' paths into the partitions 62 ps
+short at global route, and setup repair there added 3,095 buffers, which the
+recovery stage did not take back (4,216 um2 against 4,012 in attempt 9).
 
 Power at the workload
 ---------------------

@@ -31,6 +31,33 @@ foreach gate [$block getInsts] {
     }
 }
 
+# Place each clock gate at the centre of the registers that it gates
+# Placement left some gates at one end of their registers: the broadcaster's operation gate stood 374 um from its
+# farthest register in the reduced outline and 200 um in the base one, and the tree builder delayed the whole tree
+# to the branch below it.
+set gates_moved 0
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set net [[$gate findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [lrange [$iterm getAvgXY] end-1 end] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    if {![llength $xs]} continue
+    set master [$gate getMaster]
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]) - [$master getWidth] / 2.0)}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]) - [$master getHeight] / 2.0)}]
+    $gate setLocation $x $y
+    incr gates_moved
+}
+detailed_placement
+puts "flow: $gates_moved clock gates placed at their registers' centre"
+
 # Build the spine's trees in LVT
 # Buffers may stand 180 um apart and clusters hold 40 registers within 80 um: with its own spacing the builder
 # stacked ten levels between the root and the strips.
@@ -96,11 +123,11 @@ read_top_constraints
 estimate_parasitics -placement
 report_top_tree 7_cts_trunk $corners
 
-# Size each lane's clock gates and the root buffers below them by their load
+# Size each clock gate and the root buffers below it by their load
 # The gates come from the netlist as ICGx1, and the tree builder keeps that size however much wire and tree it
 # hangs on them: lane 3's east gate took 90 ps at a 95 ps slew into its root buffer, which made all 271 east pin
-# registers of that lane late. Each gate, then each buffer down its single-fanout branch to the first that fans out,
-# takes the smallest size of its family whose output slew at the slow corner stays within the aim. The turn
+# registers of that lane late. Each gate, then each buffer down its single-fanout branch to the first that fans
+# out, takes the smallest size of its family whose output slew at the slow corner stays within the aim. The turn
 # repeaters that global placement put on some gate outputs are dont_touch and keep their size.
 set gate_slew_aim 30
 set clock_families {
@@ -130,7 +157,7 @@ proc size_by_load {inst aim} {
 }
 
 foreach gate [$block getInsts] {
-    if {![string match u_lane* [$gate getName]] || ![string match ICG* [[$gate getMaster] getName]]} continue
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
     size_by_load $gate $gate_slew_aim
     set net [[$gate findITerm GCLK] getNet]
     while {$net ne "NULL"} {
