@@ -506,11 +506,13 @@ built, which halves that reach. Every gate, the broadcaster's and the
 register port's included, is then sized by its load. The offset between the spine's and the partitions' registers counts only in the
 boundary paths: retime registers into the partitions' inputs, and the
 partitions' outputs into the result registers. On release 1.2's routed
-layouts the spine's registers come about 60 ps before the partitions' in the
-base outline and level with them in the reduced one (late arrival at SS on
-the router's extraction). The boundary paths had about 100 ps of setup at SS
-and 55 ps of hold at FF to spare on the first layout of this tree, and they
-are signed off as every other path.
+layouts (attempt 10 in ``top-recovery-01``, late arrival at SS on the
+router's extraction) the spine's registers come about 20 ps before the
+partitions' registers in the base outline and about 70 ps before them in the
+reduced one. Sign-off read those paths at +56.0 ps (base) and +33.8 ps
+(reduced) of setup at SS and down to -0.1 ps of hold at FF (base), which
+sets the last stage's hold margin below. Nothing else in the flow holds the
+offset, and they are signed off as every other path.
 
 Sign-off's insertion delay and skew count the top's own registers alone, not
 the partitions' pins or registers. The insertion delay is their mean clock
@@ -559,13 +561,18 @@ estimate is not needed on the routed wires. A last stage on the routed
 database first gives setup slack beyond 45 ps back as smaller or slower
 cells, the turn repeaters and the registers that setup repair made larger
 included, and leaves the tree's cells and the lane gates as they are. It
-then takes out every padding cell whose path keeps 12 ps of hold beyond the
+then takes out every padding cell whose path keeps 16 ps of hold beyond the
 cell's own delay, one cell a net in each of three rounds, routes the changes
-and repairs setup and hold with a hold margin of 8 ps. The hold margins are
-the sign-off hold target of 5 ps plus the few ps that sign-off's extraction
-reads below the router's. The setup margin covers the release's setup goal of
-26 ps and the 9 ps by which sign-off read setup below the router on the first
-signed layout.
+and repairs setup and hold with a hold margin of 14 ps. The hold margins are
+the sign-off hold target of 5 ps plus the 8.3 ps by which sign-off read hold
+at FF below the router on the partitions' outputs into the result registers.
+The setup margin covers the release's setup goal of 26 ps and the 9 ps by
+which sign-off read setup below the router on the first signed layout.
+Sign-off reads input paths further below the router: through a port's driver
+17 ps slower, from a reference register 13 ps later. Release 1.2's layout
+stages therefore take every input's late budget 30 ps longer than the
+constraints give it; the committed constraints and the hand-off keep the
+specification's budgets (``top-recovery-01``).
 
 Hand-off views
 ~~~~~~~~~~~~~~

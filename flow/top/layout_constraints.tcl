@@ -16,9 +16,31 @@ proc read_top_constraints {} {
         error "$::env(SDC_FUNC) has no set_driving_cell line to move to late timing"
     }
     regsub -all -line {^(\s*set_driving_cell)\M} $text {\1 -max} text
+
+    # Give every input's late budget, in release 1.2, the margin by which sign-off reads input paths below the router
+    # Sign-off timed a scan input 17 ps slower through its port driver than the router, and the port budgets'
+    # reference register 13 ps later, so the layout takes each late input delay 30 ps longer.
+    if {[info exists ::env(RELEASE)] && $::env(RELEASE) eq "1.2"} {
+        set lines {}
+        set widened 0
+        foreach line [split $text "\n"] {
+            if {[regexp {^(\s*set_input_delay\s.*-max\s+)(\d+)(\s.*)$} $line -> head value tail]} {
+                set line "$head[expr {$value + 30}]$tail"
+                incr widened
+            }
+            lappend lines $line
+        }
+        if {$widened == 0} {
+            error "$::env(SDC_FUNC) has no late input delay to widen"
+        }
+        set text [join $lines "\n"]
+    }
     set file $build_dir/srh_top.func.layout.sdc
     set sink [open $file w]
     puts $sink "# Written by flow/top/layout_constraints.tcl from $::env(SDC_FUNC), with the port drivers on late timing alone"
+    if {[info exists widened]} {
+        puts $sink "# Every late input delay is 30 ps longer than in $::env(SDC_FUNC), for release 1.2's layout stages alone"
+    }
     puts -nonewline $sink $text
     close $sink
     read_sdc $file

@@ -80,8 +80,9 @@ report_slack recovered
 
 # Take out the padding that routed timing shows unneeded
 # A cell goes when the hold slack behind it, less its own delay, stays above the margin. Cells
-# are taken one to a net in each round, since two on one path each count the other's slack.
-set hold_margin 12
+# are taken one to a net in each round, since two on one path each count the other's slack. The margin stays above
+# the last repair's.
+set hold_margin 16
 set removed_total 0
 for {set round 1} {$round <= 3} {incr round} {
     set taken {}
@@ -123,8 +124,10 @@ extract_parasitics -for_timing
 read_top_constraints
 extract_parasitics -for_timing
 report_slack trimmed
+# Sign-off read hold at FF up to 8.3 ps below the router on the partitions' outputs into the result registers,
+# so the last repair keeps 14 ps: the hold goal of 5 ps and that gap.
 unset_case_analysis [get_ports scan_en]
-router_repair_routed 8 M7
+router_repair_routed 14 M7
 set_case_analysis 0 [get_ports scan_en]
 extract_parasitics -for_timing
 report_slack after
