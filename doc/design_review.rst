@@ -9,7 +9,12 @@ their plusargs (``test=NAME``). Rows D1 to D8 review release 1.2's clock
 plan (the specification, section Clock tree). They were worked with the
 requirements and the changed plan alone, by a reviewer with no part in the
 plan, through skew to the far partitions in both outlines, the port
-registers, scan shift and hold at the edges.
+registers, scan shift and hold at the edges. Rows D9 to D15 review its second
+form, which places each clock gate at its registers' centre before the tree,
+widens the inputs' late budgets by 30 ps in the layout stages and keeps 14 ps
+of hold in the last stage. They were worked the same way by another reviewer
+with no part in the change, with attempt 10's router and sign-off reports at
+hand (``top-recovery-01``).
 
 .. list-table::
    :header-rows: 1
@@ -206,10 +211,11 @@ registers, scan shift and hold at the edges.
        and up to 100 ps for the earliest spine register, against about
        100 ps of setup into the result registers and 65 ps of hold into the
        partitions' inputs.
-     - The plan gives the measured offset instead: about 60 ps before the
-       partitions' registers in the base outline and level with them in the
-       reduced one, late arrival at SS on the routed layouts. The boundary
-       paths are timed, repaired and signed off as every other path.
+     - The plan gives the measured offset instead, late arrival at SS on
+       the routed layouts: about 60 ps before the partitions' registers in
+       the base outline and level with them in the reduced one on the first
+       form, about 20 and 70 ps before them since the gates move (D9). The
+       boundary paths are timed, repaired and signed off as every other path.
      - Tree report of the final stage (``reports/final.tree.rpt``) in both
        outlines; sign-off's ``slack`` check at SS and FF.
    * - D2
@@ -256,7 +262,8 @@ registers, scan shift and hold at the edges.
      - Taken cell by cell, the trim could remove two padding cells of one
        path that each count the other's slack.
      - Each round takes at most one cell on a net, and the stage then routes
-       the changes, extracts, and repairs hold at both corners to 8 ps.
+       the changes, extracts, and repairs hold at both corners to 14 ps (8 ps
+       in the first form).
      - The stage's log (cells taken out and standing); sign-off's ``slack``
        check, hold in both modes at every corner.
    * - D7
@@ -272,3 +279,75 @@ registers, scan shift and hold at the edges.
      - The plan states it: its own tree from its port over the register
        half of the register port.
      - Sign-off's ``clocks`` check and the ``reg_*`` port budgets.
+   * - D9
+     - serious
+     - Moving the gates moved the offset between the spine's and the
+       partitions' registers by +17 ps (base) and -63 ps (reduced), and the
+       plan still gave the first form's. Sign-off read the partitions'
+       outputs into lane 7's result registers at -0.1 ps of hold at FF (base),
+       where the router read +8.4 ps, the gap lying in the gated branch's
+       clock (13.0 ps later at sign-off against 4.7 ps on the trunk).
+     - The plan gives the new offsets and their slacks. The last stage keeps
+       14 ps of hold. Nothing in the flow bounds the offset itself.
+     - Sign-off's ``slack`` check at SS and FF in both outlines. Flat timing
+       of the top with the partitions' netlists (``make flat-timing``) was not
+       run on release 1.2.
+   * - D10
+     - moderate
+     - Skew rose with the move in the base outline (61.7 ps at sign-off,
+       against 55.2 ps on attempt 8 and the goal of 65 ps), and the reduced
+       outline's 71.1 ps misses the goal. In the base outline the moved retime
+       gates also cost 3,095 setup buffers at global route.
+     - The reduced skew stands in ``signoff/pending`` after three attempts.
+       The base area stays within its goal.
+     - Sign-off's ``goals`` check in both outlines.
+   * - D11
+     - minor
+     - Port skew read 25.4 ps (base) and 35.7 ps (reduced) at sign-off, 6 to
+       8 ps above the router. Sign-off's mean arrival lay 12.7 and 7.8 ps
+       after the router's, so the reference register's 13 ps in the input
+       margin is the whole tree read later, not a term of the inputs alone.
+     - None. Both stay within the 50 ps bound.
+     - Sign-off's ``clocks`` check at every corner.
+   * - D12
+     - moderate
+     - Both modes hold ``scan_en`` by case analysis, so no check reaches a
+       gate's test enable, which is sound since an asserted enable holds every
+       gate open. Shift hold equals functional hold. The reduced outline's
+       worst was a chain hop from lane 4's east registers to lane 5's, +2.6 ps
+       at FF, whose gates' outputs stand 58 ps apart.
+     - The last stage's 14 ps hold margin covers it.
+     - Sign-off's ``slack`` check in the shift mode. ``make scan-shift-top``
+       was not run on a release 1.2 netlist.
+   * - D13
+     - serious
+     - The 30 ps added to the inputs' late budgets is smaller than the 35.9 ps
+       by which sign-off read the scan input path it was taken from (port
+       driver 17.5, reference 13.2, line 9.1, setup time 2.2, less 6.1 ps of
+       later capture), so it cannot by itself hold that path at the 26 ps
+       goal. It also widens the descriptor and register-port inputs, whose gap
+       is smaller, and from attempt 11 on the router's input slacks read 30 ps
+       below the specification's budgets.
+     - The widened budgets made global route's setup repair buffer those
+       lines, and the router read +48.9 ps base with them. The run records
+       say which figures carry the widening, the written layout constraints
+       say so in their header, and the final stage writes them unwidened.
+       Sign-off and the hand-off read the committed constraints.
+     - Sign-off's ``slack`` check at SS on the scan and descriptor inputs.
+   * - D14
+     - moderate
+     - The 14 ps hold margin comes from one path class in one outline, while
+       sign-off read other classes above the router (descriptor inputs +16.4
+       against +8.2 ps). It pads every endpoint, and the trim's second and
+       third rounds judge on placement estimates, after which hold fell to
+       -6.3 ps (base) and -14.1 ps (reduced) before the last repair.
+     - None in release 1.2, whose area stays within its goal. A margin by
+       path class, from the router's and sign-off's clock arrivals, is left
+       open.
+     - The stage's log; sign-off's ``slack`` check.
+   * - D15
+     - minor
+     - A gate that moves up to 190 um could break its enable's timing.
+     - None. Sign-off's 34 gating checks read the worst at +54.5 ps of setup
+       (lane 0's result gate, reduced) and at least +47.2 ps of hold at FF.
+     - Sign-off's ``slack`` check (gating).
