@@ -142,6 +142,12 @@ database at SS.
      - 4,313 / 3,896
      - late 513.5 / 486.9
      - 48.7 / 64.2
+   * - 11: as 10, hold margins 16 ps (trim) and 14 ps (last repair), every
+       input's late budget 30 ps longer in the layout stages (release 1.2)
+     - 4,283 / 4,054
+     - 5,051 / 3,975
+     - late 515.9 / 484.4
+     - 53.7 / 62.7
 
 Attempt 1 moved the buffers of the south and north inputs to the central
 channels' feet, since their lines take the spaced entry rule and, with the
@@ -257,6 +263,46 @@ came 63 ps earlier and the base outline's 17 ps later. In the base outline the
 moved retime gates left the retime registers' paths into the partitions 62 ps
 short at global route, and setup repair there added 3,095 buffers, which the
 recovery stage did not take back (4,216 um2 against 4,012 in attempt 9).
+
+Sign-off's ``slack``, ``clocks`` and ``power`` checks (``--only``, each
+outline in a folder of its own) on attempt 10's layouts:
+
+=====================================  ===========  ===========  ==========
+figure (sign-off, attempt 10)          base         reduced      goal
+=====================================  ===========  ===========  ==========
+``clk_core`` insertion at SS (ps)      491.0        461.6        500
+clock skew at SS (ps)                  61.7         71.1         65
+port-register skew (ps)                25.4         35.7         50
+top setup at SS (ps)                   +3.6         +33.8        +26.0
+top hold at FF (ps)                    -0.1         +2.6         +5
+power at the workload (mW)             497.42       498.32       494.4 / 496.8
+=====================================  ===========  ===========  ==========
+
+::
+
+    fail hold/func/FF: -0.000108 ns (at least 0), u_pipe7/out_tag[12] to
+      u_lane7.result_tag_q[12]$_DFF_P_/D; 1 of 13208 endpoints miss
+    0.0036 Startpoint: scan_in[64] (input port clocked by clk_core)
+           Endpoint: u_lane0.west_data_q[7]$_DFF_P_
+
+The router had read +39.5 ps and +8.4 ps on those two paths. On the scan
+input, six ``BUFx2`` from slew repair carry the line from the south edge to
+the west strip, and sign-off read 35.9 ps less: the port's driver 17.5 ps
+slower, the port budgets' reference register 13.2 ps later, the line 9.1 ps
+and the setup time 2.2 ps longer, less 6.1 ps of later capture clock. On the
+hold path sign-off read the capture register's gated branch 13.0 ps later
+and the partition's trunk 4.7 ps later. Attempt 11 therefore keeps 14 ps of
+hold in the last repair (16 ps in the trim) and widens every input's late
+budget by 30 ps in release 1.2's layout stages alone; with the widened
+budgets, global route's setup repair buffered the scan lines again. Its
+router figures carry the widening: +48.9 ps base and +43.3 ps reduced are
+read against budgets 30 ps tighter than the specification's on every input
+path. Release 1.0's and 1.1's ECO DEFs still rebuilt byte for byte after the
+change (``9bf2b7fe`` and ``ef779e66``, ``c017c998`` and ``53091513``).
+The reduced outline's skew missed its goal in three attempts (the LVT tree
+with its trunk on a root of its own, the buffer at the spine's centre, the
+gates at their registers' centre) and stands in ``signoff/pending`` with its
+best figure, 71.1 ps.
 
 Power at the workload
 ---------------------
