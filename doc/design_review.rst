@@ -290,8 +290,9 @@ hand (``top-recovery-01``).
      - The plan gives the new offsets and their slacks. The last stage keeps
        14 ps of hold. Nothing in the flow bounds the offset itself.
      - Sign-off's ``slack`` check at SS and FF in both outlines. Flat timing
-       of the top with the partitions' netlists (``make flat-timing``) was not
-       run on release 1.2.
+       of the top with the partitions' netlists (``make flat-timing``) ran in
+       ``release-05`` and failed only on output hold, whose budgets count
+       there from a partition register.
    * - D10
      - moderate
      - Skew rose with the move in the base outline (61.7 ps at sign-off,
@@ -318,7 +319,7 @@ hand (``top-recovery-01``).
        at FF, whose gates' outputs stand 58 ps apart.
      - The last stage's 14 ps hold margin covers it.
      - Sign-off's ``slack`` check in the shift mode. ``make scan-shift-top``
-       was not run on a release 1.2 netlist.
+       passed on release 1.2's netlists in both outlines (``release-05``).
    * - D13
      - serious
      - The 30 ps added to the inputs' late budgets is smaller than the 35.9 ps

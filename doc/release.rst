@@ -1,10 +1,22 @@
-Release 1.2 (in progress)
-=========================
+Release 1.2 (not signed off)
+============================
 
 Release 1.2 lays the spine out again inside release 1.1's outline and pins, to
-recover the area and power that release 1.1's clock tree and hold padding
-took. The partitions stay release 1.1's byte for byte. It is not released:
-its first sign-off run, on the base outline, failed (``top-recovery-01``).
+recover the area and power that release 1.1's clock tree, hold padding and
+placement repeaters took. The partitions stay release 1.1's byte for byte.
+The candidate commit is ``8c52b64``. One ``make signoff`` run on a clean
+checkout of it, with an empty build folder, rebuilt every level in both
+outlines in 3 h 17 min (``release-05``). Both partitions gave SIGNOFF PASS.
+Both tops gave SIGNOFF FAIL, so release 1.2 is not released and release 1.1
+stays the signed-off release:
+
+- ``srh_top`` passed 29 checks and failed ``goals``. Hold at FF read
+  +3.9 ps against the goal of +5 ps at five endpoints, and the power goal is
+  open.
+- ``srh_top_reduced`` failed ``drc`` on one marker in an ``OAI22x1``, and its
+  power and skew goals are open (66.6 ps against 65).
+- ``make check-models`` failed in the base outline on one group (register
+  inputs at SS, 16.1 ps against 12) and passed in the reduced one.
 
 The change and its cause
 ------------------------
@@ -15,72 +27,95 @@ spine's registers arrived at 627 ps at SS, and the 5% derates on that tree
 set the hold padding at every port. The route stages also picked the port
 budgets' reference register before any wire estimate: 22 ps after the mean
 in the reduced outline, where output hold then took about 13,000 buffers
-(``spine-breakdown-01``). Release 1.2 takes the partitions off the clock
-while the spine's tree is built in LVT, hangs them on an H trunk of four LVT
-cells from the port, reads the constraints again on every stage's wires,
-buffers the long wires afresh at global route, and ends with a stage that
-gives setup beyond a margin back, takes out hold padding that routed timing
-shows unneeded, and repairs what falls short. The specification's Clock tree
-and Spine repeaters sections give the plan and its derivation, and the design
-review's rows D1 to D8 its review.
+(``spine-breakdown-01``). Placement's setup repair had also left 5,763 pairs
+of side-by-side inverters in the base outline and 5,947 in the reduced one.
+
+Release 1.2 takes the partitions off the clock while the spine's tree is
+built in LVT and hangs them on an H trunk of four LVT cells from the port.
+Each clock gate is placed at its registers' centre before the tree and sized
+by its load after it. The broadcaster's gate had stood 374 um from its
+farthest register in the reduced outline, and the builder padded the whole
+tree to the branch below it. Every stage reads the constraints again on its
+wires. Global route takes placement's slew buffers, repeater buffers and
+inverter pairs out, keeping those at ports, and buffers the long wires
+afresh. A last stage gives setup beyond 45 ps back, takes out hold padding
+that routed timing shows unneeded and repairs hold to 14 ps. The layout
+stages take every input's late budget 30 ps longer than the constraints,
+because sign-off read input paths up to 36 ps below the router. The
+specification's Clock tree and Spine repeaters sections give the plan and
+its derivation, the design review's rows D1 to D15 its review, and
+``top-recovery-01`` the attempts.
 
 Before and after
 ----------------
 
-Base outline, sign-off on release 1.1's and release 1.2's attempt 8 layouts
-(reduced outline: the router's figures on attempt 8, not yet signed off, and
-sign-off's power check on the layout of the committed flow). The cells are
-the spine's, without fill and taps, from the routed databases.
+Sign-off's ``--record`` runs of release 1.1 (``release-04``) and of the
+candidate (``release-05``). Cells are the spine's, without fill and taps,
+counted in the routed DEF.
 
-=================================  ==============  ==============  ==============  ==============
-figure                             1.1 base        1.2 base        1.1 reduced     1.2 reduced
-=================================  ==============  ==============  ==============  ==============
-cells                              44,186          38,028          54,666          40,471
-buffers and delay cells            19,130          12,625          29,252          14,792
-hold cells                         8,554           3,786           18,293          5,801
-cell area (um2)                    5,101           4,331.5         5,947           4,529
-power at the workload (mW)         499.4           498.07          501.8           500.04
-spine power: clock / sequential /  3.89 / 10.78 /  3.86 / 10.35 /  3.70 / 10.73 /  4.03 / 10.75 /
-combinational (mW)                 16.25           15.39           18.15           16.29 (attempt 3)
-``clk_core`` insertion at SS (ps)  627.1           486.7           546.4           517.3 (router)
-clock skew at SS (ps)              65.7            55.2            94.2            68.6 (router)
-top setup at SS (ps)               +26.0           +23.4           +60.6           +32.4 (router)
-top hold at FF (ps)                +10.9           +10.1           +9.8            +8.5 (router)
-wire length (um)                   1,614,050       1,622,300       1,664,639       not measured
-global-route overflow (tracks)     32              3 (attempt 6)   66              32 (attempt 6)
-=================================  ==============  ==============  ==============  ==============
+==================================  ===========  ===========  ===========  ===========
+figure                              1.1 base     1.2 base     1.1 reduced  1.2 reduced
+==================================  ===========  ===========  ===========  ===========
+cells                               44,186       33,433       54,666       29,870
+buffers and delay cells             19,130       19,880       29,252       16,199
+inverters                           17,632       6,129        17,990       6,247
+hold cells                          8,554        5,051        18,293       3,975
+spine cell area (um2)               5,101.5      4,282.8      5,946.6      4,053.8
+power at the workload (mW)          499.40       497.68       501.79       498.26
+spine power: clock (mW)             3.89         3.84         3.70         3.95
+spine power: sequential (mW)        10.78        10.25        10.73        10.28
+spine power: combinational (mW)     16.25        15.12        18.15        14.84
+``clk_core`` insertion at SS (ps)   627.1        493.7        546.4        453.0
+clock skew at SS (ps)               65.7         60.2         94.2         66.6
+top setup at SS (ps)                +26.0        +59.0        +60.6        +27.7
+top hold at FF (ps)                 +10.9        +3.9         +9.8         +12.7
+wire length (um)                    1,614,050    1,583,325    1,664,639    1,611,326
+global-route overflow (tracks)      32           945          66           2,282
+==================================  ===========  ===========  ===========  ===========
 
+Against the release's goals, the base outline met cell area (at most 4,336
+um2), insertion delay (500 ps), skew (65 ps) and setup (+26.0 ps), and missed
+hold and power. The reduced outline met cell area (5,055 um2), insertion
+delay, setup and hold, and missed skew and power. Its buffers and delay cells
+stand 18.5% below the base outline's, against 53% above in release 1.1.
 Every slack and power figure rests on the SRAMs' typical-only view and is an
-estimate. The router's figures are its own extraction, which read setup 9 ps
-above sign-off on the base layout.
+estimate. The overflow is global route's last pass, in tracks over the
+capacity that its 25% reduction leaves. Detailed routing closed every net
+with no router violation.
 
 Views
 -----
 
-No release 1.2 view has been built: ``make handoff`` and ``make
-check-models`` have not run on its layouts, and no checksum file is kept for
-them yet. The partitions' views are release 1.1's, byte for byte
-(``top-recovery-01`` gives their hashes). Release 1.1's ECO DEFs rebuild byte
-for byte with ``TOP_RELEASE=1.1`` (``c017c998`` base, ``53091513``
-reduced), as a clean clone showed (``top-recovery-01``).
+The candidate's run built both outlines' views into ``build/handoff/base/``
+and ``build/handoff/reduced/``, and their checksums are kept in
+``runs/release-05.base.sha256`` and ``runs/release-05.reduced.sha256``.
+Against release 1.1's (``runs/release-03.*.sha256``) the top's GDS,
+netlist, timing models, parasitics and resolved constraints changed, and the
+top's LEF did not. Every partition view is release 1.1's byte for byte but
+the GDS, which differs in its header's dates. The views are not for
+integration while the release is not signed off.
 
 What stays open
 ---------------
 
-- The base sign-off run failed on one DRC marker (V0.M1.AUX.3 inside an
-  ``OAI22x1``), whose cause was not found, and on slew at three pins, two
-  port buffers and setup at SS, each with a fix in the flow that has not yet
-  been signed off.
-- The reduced outline has not been signed off. On the router's figures its
-  spine tree is about 50 ps later than the base one's, with two more levels
-  from the tree builder, so its insertion delay (517 ps) and skew (69 ps)
-  miss the goals of 500 and 65 ps, and its buffers and delay cells stand 17%
-  above the base outline's, against the goal of 10%.
-- The power goal (5 mW below release 1.1) is not met after three attempts
-  and stands in ``signoff/pending``: the spine's power is its registers and
-  the switching of the lanes' long wires.
-- ``--release`` runs, the hand-off, the model check and ``make signoff`` on a
-  clean checkout of a release commit remain to be run.
+- Base hold at FF: five paths from partition 3's outputs into lane 3's
+  result registers read +3.9 to +4.5 ps at sign-off, where the router read
+  at least +14.2 ps. A hold ECO on the routed database, with a margin by
+  path class, is the next step (D14).
+- The reduced outline's DRC marker (V0.M1.AUX.3) in ``OAI22x1``
+  ``_17915_``. Attempt 8's base layout had one of the same rule in another
+  ``OAI22x1``. Sign-off judges about a fifth of the windows, so more are
+  likely. The cause in the router's pin access was not found.
+- The base model check: register-port inputs 16.1 ps off at SS, which the
+  ``clk_reg`` entry line's load accounts for since the register port's gate
+  moved.
+- The power goal in both outlines and the reduced outline's skew goal stand
+  in ``signoff/pending`` after three attempts each.
+- The project's flat timing fails on output hold in both outlines, because
+  in the flat netlist the output budgets count from a partition register;
+  sign-off counts them from the top's registers and passes (``release-05``).
+- No ``--release`` run was made, since one fails while items are open.
+  ``runs/signoff.csv`` keeps release 1.1's figures.
 
 Release 1.1
 ===========

@@ -271,12 +271,24 @@ tracks, and area is the die's.
    * - ``top-recovery-01``
      - srh_top, both outlines
      - release 1.2: LVT tree with partition trunk, constraints read on
-       wires, hold trim and power recovery, eight attempts to the final
-       database; base sign-off of attempt 8 failed on one DRC marker, slew,
-       port buffers, setup and power goals
-     - 0 (worst +23.4 base, sign-off)
+       wires, hold trim and power recovery, inverter pairs taken out at
+       global route, gates at their registers' centre, eleven attempts;
+       attempt 10's sign-off checks read setup +3.6 ps and hold -0.1 ps base
+     - 0 (worst +48.9 base, +43.3 reduced, router, inputs 30 ps tighter)
      - 0
-     - +10.1 base (FF, sign-off)
-     - 3 base, 32 reduced (attempt 6)
-     - 1 (base, sign-off)
+     - +14.2 base, +14.4 reduced (FF, router)
+     - 945 base, 2,282 reduced (attempt 11)
+     - 1 (base, attempt 8 sign-off)
+     - 819.50 x 350.46, 819.50 x 332.64
+   * - ``release-05``
+     - both levels, both outlines
+     - release 1.2 candidate: make signoff on a clean checkout of 8c52b64
+       (3 h 17 min); SIGNOFF PASS for both partitions, SIGNOFF FAIL for
+       both tops (base hold goal, reduced one DRC marker; power and reduced
+       skew goals open); check-models failed base (16.1 ps), passed reduced
+     - 0 (worst +59.0 base, +27.7 reduced)
+     - 0
+     - +3.9 base, +12.7 reduced (FF)
+     - 945 base, 2,282 reduced
+     - 0 base, 1 reduced (sign-off)
      - 819.50 x 350.46, 819.50 x 332.64

@@ -301,8 +301,8 @@ path. Release 1.0's and 1.1's ECO DEFs still rebuilt byte for byte after the
 change (``9bf2b7fe`` and ``ef779e66``, ``c017c998`` and ``53091513``).
 The reduced outline's skew missed its goal in three attempts (the LVT tree
 with its trunk on a root of its own, the buffer at the spine's centre, the
-gates at their registers' centre) and stands in ``signoff/pending`` with its
-best figure, 71.1 ps.
+gates at their registers' centre) and stands in ``signoff/pending``: 71.1 ps
+here and 66.6 ps on attempt 11's ``--record`` run (``release-05``).
 
 Power at the workload
 ---------------------
