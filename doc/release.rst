@@ -106,9 +106,9 @@ What stays open
   ``_17915_``. Attempt 8's base layout had one of the same rule in another
   ``OAI22x1``. Sign-off judges about a fifth of the windows, so more are
   likely. The cause in the router's pin access was not found.
-- The base model check: register-port inputs 16.1 ps off at SS, which the
-  ``clk_reg`` entry line's load accounts for since the register port's gate
-  moved.
+- The base model check: register-port inputs 16.1 ps off at SS, an error
+  in how the model holds the ``clk_reg`` entry line, whose cause was not
+  checked.
 - The power goal in both outlines and the reduced outline's skew goal stand
   in ``signoff/pending`` after three attempts each.
 - The project's flat timing fails on output hold in both outlines, because

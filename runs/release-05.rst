@@ -139,10 +139,10 @@ driver, the least 6.9 ps) and failed in the base one on one group::
     check-models: FAIL SS register in setup: model 4154.7 ps, sign-off 4170.8 ps
 
 The register-port inputs on ``clk_reg`` read 16.1 ps off at SS, over the
-12 ps bound, and the ideal clock edge accounts for it: the model lumps
-``clk_reg``'s entry line, whose load changed when the register port's gate
-was moved to its registers' centre and sized (it was within 9.4 ps in
-release 1.1). The cause was not worked further.
+12 ps bound, and the ideal clock edge accounts for it, so the error lies in
+how the model holds ``clk_reg``'s entry line (release 1.1 was within 9.4 ps).
+A likely cause is the changed load on that line once the register port's
+gate was moved to its registers' centre and sized, but it was not checked.
 
 Own checks
 ----------
