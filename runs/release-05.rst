@@ -117,8 +117,16 @@ hold check still passes with positive slack (``slack`` 42 of 42).
 The reduced top's one DRC marker lies in ``_17915_``, an ``OAI22x1`` at
 (19.71, 104.76). Attempt 8's marker of the same rule lay in another
 ``OAI22x1`` (``_18515_``). Each run judges about a fifth of the windows, so
-the rule is likely broken at more of that cell's pins than these two. The
-cause inside the router's access to that cell's pins was not found.
+the rule is likely broken at more of that cell's pins than these two. At the
+marker the routed DEF holds three ``VIA12`` of net ``_04778_`` within 50 nm,
+joined by M1 stubs of 36 to 81 nm on the cell's pin::
+
+    NEW M1 ( 20025 104877 ) ( * 104958 )
+    NEW M1 ( 19989 104877 ) ( * 104913 )
+    NEW M1 ( 19989 104913 ) VIA12
+
+Such stubs widen M1 over the cell's own ``V0``, which the rule forbids. Why
+the router lays them on this cell was not found.
 
 The power goal stays open in both outlines, and the reduced outline's skew
 goal (66.6 ps against 65) in the reduced one, each after three attempts
