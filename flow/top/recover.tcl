@@ -116,7 +116,7 @@ set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
-detailed_route -bottom_routing_layer M1 -top_routing_layer M7 -output_drc $build_dir/reports/10_recover_drc.rpt \
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $build_dir/reports/10_recover_drc.rpt \
     -droute_time_limit 3600 -verbose 1
 
 # Check hold and setup on extracted wires, and pad again where a path fell under the margin
@@ -126,9 +126,20 @@ extract_parasitics -for_timing
 report_slack trimmed
 # Sign-off read hold at FF up to 8.3 ps below the router on the partitions' outputs into the result registers,
 # so the last repair keeps 14 ps: the hold goal of 5 ps and that gap.
+# The result registers keep 6 ps more, 20 ps. Where the router read under 25 ps, sign-off read the partitions'
+# outputs into them 6.8 to 13.1 ps lower, and the paths between the spine's registers 0.7 ps lower: its tree into
+# the lanes reads some 4% longer, while the partitions' trunk that launches these paths reads alike. Their clock
+# pins take the constraints' 8 ps of hold uncertainty and these 6 ps during the repair. At 10 ps the base outline's
+# spine took 677 more hold cells, and its area rose 57 um2 beyond the release's goal.
+set result_clock_pins [get_pins -of_objects [get_cells u_lane*.result_*] -filter "name == CLK"]
+if {![llength $result_clock_pins]} {
+    error "no result register's clock pin found"
+}
+set_clock_uncertainty -hold [expr {8 + 6}] $result_clock_pins
 unset_case_analysis [get_ports scan_en]
 router_repair_routed 14 M7
 set_case_analysis 0 [get_ports scan_en]
+unset_clock_uncertainty -hold $result_clock_pins
 extract_parasitics -for_timing
 report_slack after
 set setup_after [worst_slack -max -corner slow]

@@ -11,9 +11,12 @@ read_top_constraints
 set_top_wires
 set_top_repair
 
-# Route in detail on M1 to M7
+# Route in detail up to M7
 # M8 and M9 carry the supply straps alone. A route that has not closed in an hour is stopped with its violations.
-detailed_route -bottom_routing_layer M1 -top_routing_layer M7 -output_drc $build_dir/reports/9_route_drc.rpt \
+# Release 1.2 routes from M2 up, as the partition does, and M1 keeps the wire that reaches the cells' pins: wires on
+# M1 beside a pin widened the pin's metal over its contact, which the deck's V0.M1.AUX.3 rule forbids.
+set bottom_layer [expr {[info exists ::env(RELEASE)] && $::env(RELEASE) eq "1.2" ? "M2" : "M1"}]
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer M7 -output_drc $build_dir/reports/9_route_drc.rpt \
     -droute_time_limit 3600 -verbose 1
 
 # Repair setup and hold on extracted wires at both corners
