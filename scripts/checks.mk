@@ -91,13 +91,14 @@ netlist-xcheck-selftest:
 	    --plusarg +reset_cycles=0)
 
 # Flat timing, one session for each mode and corner
-# Arguments: design, netlist, its SPEF folder, the block's settings, the report folder.
+# Arguments: design, netlist, its SPEF folder, the block's settings, the report folder, and the constraints, in which
+# $$mode and $$corner stand for the mode and corner (the design's own constraints if left out).
 define flat_timing_runs
 @mkdir -p $(5)
 @failed=0; for mode in func shift; do for corner in SS FF; do \
     folder=$(5)/$${mode}_$${corner}; mkdir -p $$folder; start=$$(date +%s); \
     if FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_DESIGN=$(1) FLAT_NETLIST=$(2) FLAT_SPEF=$(3)/$$corner.spef \
-        FLAT_SDC=constraints/$(1).$$mode.sdc FLAT_REPORTS=$$folder $(4) FLOW_HOME=$(FLOW_HOME) \
+        FLAT_SDC=$(if $(6),$(6),constraints/$(1).$$mode.sdc) FLAT_REPORTS=$$folder $(4) FLOW_HOME=$(FLOW_HOME) \
         $(CHECKS_STA) scripts/flat_timing.tcl > $$folder/run.log 2>&1; then verdict=PASS; else verdict=FAIL; failed=1; fi; \
     grep '^flat_timing: ' $$folder/run.log | grep -v 'worst crossing' || true; \
     echo "flat_timing: $$mode $$corner $$verdict in $$(( $$(date +%s) - start )) s, log $$folder/run.log"; \
@@ -107,8 +108,12 @@ endef
 
 flat_block = FLAT_BLOCK=srh_pipe FLAT_BLOCK_NETLIST=$(CHECKS_PIPE_NETLIST) FLAT_BLOCK_SPEF=$(CHECKS_PIPE_SPEF_DIR)/$$corner.spef
 
+# The top is timed with the hand-off's constraints of each corner, whose port budgets count from the clock arrival
+# at the top's own registers, as sign-off's do with the partitions' views. The top's constraints read on the flat
+# netlist would take the mean arrival over the partitions' registers as well, and so a partition register as the
+# reference, 70 ps later than the top's in the reduced outline.
 flat-timing:
-	$(call flat_timing_runs,srh_top,$(CHECKS_TOP_NETLIST),$(CHECKS_TOP_SPEF_DIR),$(flat_block),$(CHECKS_BUILD)/flat_top)
+	$(call flat_timing_runs,srh_top,$(CHECKS_TOP_NETLIST),$(CHECKS_TOP_SPEF_DIR),$(flat_block),$(CHECKS_BUILD)/flat_top,$(HANDOFF_DIR)/srh_top_$$corner.$$mode.sdc)
 
 flat-timing-pipe:
 	$(call flat_timing_runs,srh_pipe,$(CHECKS_PIPE_NETLIST),$(CHECKS_PIPE_SPEF_DIR),,$(CHECKS_BUILD)/flat_pipe)
