@@ -342,10 +342,14 @@ hand (``top-recovery-01``).
        against +8.2 ps). It pads every endpoint, and the trim's second and
        third rounds judge on placement estimates, after which hold fell to
        -6.3 ps (base) and -14.1 ps (reduced) before the last repair.
-     - None in release 1.2, whose area stays within its goal. A margin by
-       path class, from the router's and sign-off's clock arrivals, is left
-       open.
-     - The stage's log; sign-off's ``slack`` check.
+     - The gap was set endpoint by endpoint against sign-off: the
+       partitions' outputs into the result registers read 7 to 14 ps below
+       the router, the paths between spine registers 0.7 ps below, and the
+       inputs above it. The last repair keeps 20 ps at the result registers
+       and 14 ps elsewhere (``top-closing-01``). The general 14 ps and the
+       trim's rounds on placement estimates stay.
+     - The stage's log; sign-off's ``slack`` check (hold at FF +6.1 ps base,
+       +6.0 ps reduced, on ``s3q`` of ``top-closing-01``).
    * - D15
      - minor
      - A gate that moves up to 190 um could break its enable's timing.

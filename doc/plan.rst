@@ -390,6 +390,12 @@ about 1,750 usable, against a demand of 2,168. A spine of 100 um gives 3,646,
 about 2,190 usable, which carries the demand. The spine's power grid keeps M4
 and M6 free of straps.
 
+Release 1.2 routes the top's signals on M2 to M7, as the partition does, and
+M1 carries only the cuts that reach the cells' pins. Routed from M1, the top
+held some 9,000 M1 wires, some beside a pin's bar, which widened the metal
+over the cell's contact against the deck's ``V0.M1.AUX.3`` rule
+(``top-closing-01``).
+
 Outlines
 ~~~~~~~~
 
@@ -566,6 +572,14 @@ cell's own delay, one cell a net in each of three rounds, routes the changes
 and repairs setup and hold with a hold margin of 14 ps. The hold margins are
 the sign-off hold target of 5 ps plus the 8.3 ps by which sign-off read hold
 at FF below the router on the partitions' outputs into the result registers.
+That gap belongs to this class alone: set endpoint by endpoint against the
+router, sign-off read these paths 7 to 14 ps lower and the paths between the
+spine's registers 0.7 ps lower, because its extraction puts 4 to 6% more
+capacitance on the tree's nets into the lanes and not on the partitions'
+trunk that launches the paths. The last repair therefore keeps 6 ps more,
+20 ps, at the result registers, as a hold uncertainty on their clock pins for
+the repair alone; 10 ps more cost the base outline 677 hold cells and its area
+goal (``top-closing-01``).
 The setup margin covers the release's setup goal of 26 ps and the 9 ps by
 which sign-off read setup below the router on the first signed layout.
 Sign-off reads input paths further below the router: through a port's driver
@@ -613,7 +627,10 @@ corner. The bound follows from what a model cannot hold:
   as a metal-only change (``entry-eco-01``), and the models then lie within
   9.4 ps of sign-off in the base outline and 6.3 ps in the reduced one
   (``release-03``), so the 12 ps bound holds for this floorplan once the
-  entry lines carry that rule.
+  entry lines carry that rule. Release 1.2's first route put them back on
+  M1, since the top's routes then started there, and the base model fell
+  16.1 ps from sign-off; routed from M2 up, as the partition is, they lie
+  within 10.0 ps in both outlines (``top-closing-01``).
 * OCV derates. The model's check arcs hold the block's clock and data paths
   with the 5% derates applied inside it, and its delay arcs are written
   without them and take the timer's derate as a cell's would. Sign-off derates
