@@ -4,19 +4,23 @@ Release 1.2 (not signed off)
 Release 1.2 lays the spine out again inside release 1.1's outline and pins, to
 recover the area and power that release 1.1's clock tree, hold padding and
 placement repeaters took. The partitions stay release 1.1's byte for byte.
-The candidate commit is ``8c52b64``. One ``make signoff`` run on a clean
+The candidate commit is ``b5f34b4``. One ``make signoff`` run on a clean
 checkout of it, with an empty build folder, rebuilt every level in both
-outlines in 3 h 17 min (``release-05``). Both partitions gave SIGNOFF PASS.
-Both tops gave SIGNOFF FAIL, so release 1.2 is not released and release 1.1
-stays the signed-off release:
+outlines in 3 h 44 min (``release-06``). Both partitions gave SIGNOFF PASS.
+Both tops gave SIGNOFF OPEN: every check passed except ``goals``, whose one
+failing item, power at the workload, stands in ``signoff/pending``. Release
+1.2 is therefore not released, and release 1.1 stays the signed-off release.
+``make check-models`` passed in both outlines, every port group within
+10.0 ps of sign-off, and so did the project's own checks, flat timing
+included.
 
-- ``srh_top`` passed 29 checks and failed ``goals``. Hold at FF read
-  +3.9 ps against the goal of +5 ps at five endpoints, and the power goal is
-  open.
-- ``srh_top_reduced`` failed ``drc`` on one marker in an ``OAI22x1``, and its
-  power and skew goals are open (66.6 ps against 65).
-- ``make check-models`` failed in the base outline on one group (register
-  inputs at SS, 16.1 ps against 12) and passed in the reduced one.
+The first candidate, ``8c52b64`` (``release-05``), failed base hold
+(+3.9 ps), one DRC marker in the reduced outline and the base model check
+(16.1 ps). ``top-closing-01`` traces the three to their causes: the top's
+routes started on M1, where the router laid wires beside cell pins and ran
+most of the register port's entry lines, and sign-off reads hold from the
+partitions into the result registers 7 to 14 ps below the router, against
+0.7 ps elsewhere.
 
 The change and its cause
 ------------------------
@@ -38,48 +42,50 @@ farthest register in the reduced outline, and the builder padded the whole
 tree to the branch below it. Every stage reads the constraints again on its
 wires. Global route takes placement's slew buffers, repeater buffers and
 inverter pairs out, keeping those at ports, and buffers the long wires
-afresh. A last stage gives setup beyond 45 ps back, takes out hold padding
-that routed timing shows unneeded and repairs hold to 14 ps. The layout
-stages take every input's late budget 30 ps longer than the constraints,
-because sign-off read input paths up to 36 ps below the router. The
-specification's Clock tree and Spine repeaters sections give the plan and
-its derivation, the design review's rows D1 to D15 its review, and
-``top-recovery-01`` the attempts.
+afresh. Detailed routing starts on M2, as in the partition. A last stage
+gives setup beyond 45 ps back, takes out hold padding that routed timing
+shows unneeded and repairs hold to 14 ps, 20 ps at the result registers. The
+layout stages take every input's late budget 30 ps longer than the
+constraints, because sign-off read input paths up to 36 ps below the router.
+The specification's Clock tree, Spine height and Spine repeaters sections
+give the plan and its derivation, the design review's rows D1 to D15 its
+review, and ``top-recovery-01`` and ``top-closing-01`` the attempts.
 
 Before and after
 ----------------
 
 Sign-off's ``--record`` runs of release 1.1 (``release-04``) and of the
-candidate (``release-05``). Cells are the spine's, without fill and taps,
+candidate (``release-06``). Cells are the spine's, without fill and taps,
 counted in the routed DEF.
 
 ==================================  ===========  ===========  ===========  ===========
 figure                              1.1 base     1.2 base     1.1 reduced  1.2 reduced
 ==================================  ===========  ===========  ===========  ===========
-cells                               44,186       33,433       54,666       29,870
-buffers and delay cells             19,130       19,880       29,252       16,199
-inverters                           17,632       6,129        17,990       6,247
-hold cells                          8,554        5,051        18,293       3,975
-spine cell area (um2)               5,101.5      4,282.8      5,946.6      4,053.8
-power at the workload (mW)          499.40       497.68       501.79       498.26
-spine power: clock (mW)             3.89         3.84         3.70         3.95
-spine power: sequential (mW)        10.78        10.25        10.73        10.28
-spine power: combinational (mW)     16.25        15.12        18.15        14.84
-``clk_core`` insertion at SS (ps)   627.1        493.7        546.4        453.0
-clock skew at SS (ps)               65.7         60.2         94.2         66.6
-top setup at SS (ps)                +26.0        +59.0        +60.6        +27.7
-top hold at FF (ps)                 +10.9        +3.9         +9.8         +12.7
-wire length (um)                    1,614,050    1,583,325    1,664,639    1,611,326
+cells                               44,186       33,711       54,666       30,065
+buffers and delay cells             19,130       20,178       29,252       16,469
+inverters                           17,632       6,109        17,990       6,171
+hold cells                          8,554        5,349        18,293       4,233
+spine cell area (um2)               5,101.5      4,313.4      5,946.6      4,066.4
+power at the workload (mW)          499.40       497.67       501.79       498.23
+spine power: clock (mW)             3.89         3.84         3.70         3.98
+spine power: sequential (mW)        10.78        10.26        10.73        10.30
+spine power: combinational (mW)     16.25        15.10        18.15        14.76
+``clk_core`` insertion at SS (ps)   627.1        491.7        546.4        458.2
+clock skew at SS (ps)               65.7         56.8         94.2         62.0
+top setup at SS (ps)                +26.0        +51.0        +60.6        +44.7
+top hold at FF (ps)                 +10.9        +6.1         +9.8         +6.0
+wire length (um)                    1,614,050    1,581,106    1,664,639    1,610,435
 global-route overflow (tracks)      32           945          66           2,282
 ==================================  ===========  ===========  ===========  ===========
 
-Against the release's goals, the base outline met cell area (at most 4,336
-um2), insertion delay (500 ps), skew (65 ps) and setup (+26.0 ps), and missed
-hold and power. The reduced outline met cell area (5,055 um2), insertion
-delay, setup and hold, and missed skew and power. Its buffers and delay cells
-stand 18.5% below the base outline's, against 53% above in release 1.1.
-Every slack and power figure rests on the SRAMs' typical-only view and is an
-estimate. The overflow is global route's last pass, in tracks over the
+Against the release's goals, both outlines met cell area (at most 4,336 um2
+base, 5,055 um2 reduced), insertion delay (500 ps), skew (65 ps), setup
+(+26.0 ps) and hold (+5 ps), and missed power by 3.3 mW (base) and 1.4
+mW (reduced). The reduced outline's buffers and delay cells stand 18.4%
+below the base outline's, against 53% above in release 1.1. Port skew,
+IR drop within 2.0% and ``make check-models`` within 12 ps held as well.
+Every slack and power figure rests on the SRAMs' typical-only view and is
+an estimate. The overflow is global route's last pass, in tracks over the
 capacity that its 25% reduction leaves. Detailed routing closed every net
 with no router violation.
 
@@ -88,7 +94,7 @@ Views
 
 The candidate's run built both outlines' views into ``build/handoff/base/``
 and ``build/handoff/reduced/``, and their checksums are kept in
-``runs/release-05.base.sha256`` and ``runs/release-05.reduced.sha256``.
+``runs/release-06.base.sha256`` and ``runs/release-06.reduced.sha256``.
 Against release 1.1's (``runs/release-03.*.sha256``) the top's GDS,
 netlist, timing models, parasitics and resolved constraints changed, and the
 top's LEF did not. Every partition view is release 1.1's byte for byte but
@@ -98,23 +104,18 @@ integration while the release is not signed off.
 What stays open
 ---------------
 
-- Base hold at FF: five paths from partition 3's outputs into lane 3's
-  result registers read +3.9 to +4.5 ps at sign-off, where the router read
-  at least +14.2 ps. A hold ECO on the routed database, with a margin by
-  path class, is the next step (D14).
-- The reduced outline's DRC marker (V0.M1.AUX.3) in ``OAI22x1``
-  ``_17915_``. Attempt 8's base layout had one of the same rule in another
-  ``OAI22x1``. Sign-off judges about a fifth of the windows, so more are
-  likely. The cause in the router's pin access was not found.
-- The base model check: register-port inputs 16.1 ps off at SS, an error
-  in how the model holds the ``clk_reg`` entry line, whose cause was not
-  checked.
-- The power goal in both outlines and the reduced outline's skew goal stand
-  in ``signoff/pending`` after three attempts each.
-- The project's flat timing fails on output hold in both outlines, because
-  in the flat netlist the output budgets count from a partition register;
-  sign-off counts them from the top's registers and passes (``release-05``).
-- No ``--release`` run was made, since one fails while items are open.
+- The power goal in both outlines stands in ``signoff/pending`` after three
+  attempts: 497.67 mW base and 498.23 mW reduced against 494.4 and
+  496.8. The spine's own 28 to 29 mW is registers clocked every cycle at the
+  workload and the switching of the lanes' long hops, which the floorplan's
+  lane lengths set.
+- Base hold at FF keeps 1.1 ps over its goal, on lane 3's result registers;
+  the reduced outline's worst is a scan path between lanes 4 and 5, 1.0 ps
+  over.
+- Sign-off judges a fifth of the die's windows in its DRC. The default draw
+  and a second draw (``--seed 7``, ``top-closing-01``) passed in both
+  outlines; the windows of neither draw were not judged.
+- No ``--release`` run was made, since one fails while an item is open.
   ``runs/signoff.csv`` keeps release 1.1's figures.
 
 Release 1.1

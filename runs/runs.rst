@@ -292,3 +292,27 @@ tracks, and area is the die's.
      - 945 base, 2,282 reduced
      - 0 base, 1 reduced (sign-off)
      - 819.50 x 350.46, 819.50 x 332.64
+   * - ``top-closing-01``
+     - srh_top, both outlines
+     - release 1.2: routes from M2 up (no M1 wire left beside a cell pin),
+       20 ps of hold kept at the result registers, flat timing read with
+       the hand-off's constraints; sign-off's slack, clocks, power and drc
+       checks on the new layouts (two draws of windows)
+     - 0 (worst +51.0 base, +44.7 reduced, sign-off)
+     - 0
+     - +6.1 base, +6.0 reduced (FF, sign-off)
+     - 945 base, 2,282 reduced
+     - 0 (sign-off, both draws)
+     - 819.50 x 350.46, 819.50 x 332.64
+   * - ``release-06``
+     - both levels, both outlines
+     - release 1.2 second candidate: make signoff on a clean checkout of
+       b5f34b4; SIGNOFF PASS for both partitions, SIGNOFF OPEN for both
+       tops (power goal open, every other check passed); check-models
+       passed in both outlines
+     - 0 (worst +51.0 base, +44.7 reduced)
+     - 0
+     - +6.1 base, +6.0 reduced (FF)
+     - 945 base, 2,282 reduced
+     - 0 (sign-off)
+     - 819.50 x 350.46, 819.50 x 332.64

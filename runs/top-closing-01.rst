@@ -1,5 +1,5 @@
 Release 1.2 top: routing from M2, hold by path class, model and flat checks
-==========================================================================
+===========================================================================
 
 The release 1.2 layouts of ``release-05`` failed three items: hold at FF in
 the base outline (+3.9 ps against the goal of +5), one ``V0.M1.AUX.3``
@@ -66,7 +66,7 @@ register port inputs                        +17.1 (mean)           +15.5 (mean)
 ==========================================  =====================  =====================
 
 The worst five endpoints of ``release-05``, lane 3's result registers from
-partition 3, read +15.1 to +15.8 ps in the router and +3.9 to +4.4 ps in
+partition 3, read +15.1 to +15.8 ps in the router and +3.9 to +4.5 ps in
 sign-off. On ``u_lane3.result_stack_q[19]`` both read the partition's launch
 alike (clock pin at 155.5 ps router, 159.7 ps sign-off), while the capture
 tree from the root buffer to the register read 273.3 ps in the router and
@@ -75,7 +75,7 @@ extraction, and the partitions' trunk does not.
 
 Change: the last repair of ``flow/top/recover.tcl`` keeps 6 ps more on the
 result registers (20 ps), as a hold uncertainty on their clock pins during
-the repair alone. Three settings were run:
+the repair alone. Three settings were tried against none:
 
 =============================================  ==========  ===========  ============  ==========
 setting (both outlines)                        hold cells  area change  sign-off      kept
@@ -121,8 +121,8 @@ partition register, about 70 ps after the top's own in the reduced outline,
 and output hold failed where sign-off passed. The flat check now reads the
 hand-off's constraints of each corner, whose budgets count from the top's
 registers as sign-off's do (``scripts/checks.mk``). On the base layout all
-four sessions passed: hold at FF +3.7 ps flat, against +6.1 ps in sign-off,
-within the 4 to 6 ps by which flat timing reads a block's inner hold below
+four sessions passed: hold at FF +3.7 ps flat, 2.4 ps below sign-off's
++6.1 ps, as flat timing reads hold inside a block a few ps below
 its view.
 
 Sign-off checks on the new layouts
@@ -154,5 +154,10 @@ its row leaves the pending list; power stays there.
 draws by default (591 of 2,952 base, 558 of 2,788 reduced) in 5,391 s and
 5,136 s. In the reduced outline the deck listed stock markers 3 um from the
 place of ``release-05``'s marker, which shows that place's surroundings among
-the windows judged. Runs with ``--seed 7``, which draws other windows, are recorded in
-``release-06``.
+the windows judged. A second draw, ``--seed 7`` (folders ``s3drc7_base`` and
+``s3drc7_reduced``), passed too, on as many windows (5,354 s and 4,998 s).
+Windows that neither draw holds were not judged.
+
+``make signoff`` on a clean checkout of the commit with these changes
+(``release-06``) rebuilt the same layouts byte for byte and gave SIGNOFF OPEN
+for both tops, power alone open.
