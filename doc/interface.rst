@@ -53,7 +53,8 @@ later, and results of one pipe leave in the order of their descriptors.
 The east pin registers of a pipe load only with a result, so ``stack_tag``,
 ``stack_status``, ``stack_count`` and ``stack_labels`` of pipe ``p`` hold the
 last result while ``stack_valid[p]`` is 0. Before the first result after power
-up they are undefined. Configuration operations never appear at the east pins.
+up or after a core reset they are undefined. Configuration operations never
+appear at the east pins.
 
 Register port
 -------------
@@ -70,8 +71,9 @@ pins. A transfer has four phases:
    after you see ``reg_ack`` at 0.
 
 A pipe operation costs two synchronizer passes each way plus the wait for an
-idle slot and the 12 cycles through the pipe. With idle slots available it
-completes in about 60 ns.
+idle slot and the 12 cycles through the pipe. With an idle slot in every
+addressed pipe, ``reg_ack`` rises on the fourth or fifth ``clk_reg`` edge after
+the edge that takes the request, and for a spine register on that edge.
 
 Address map
 ~~~~~~~~~~~
@@ -87,7 +89,7 @@ Address map
 ================  ======================================================
 
 Offsets that are not listed below read 0 and ignore writes. Reserved bits read
-0.
+0 and ignore writes.
 
 Spine registers
 ~~~~~~~~~~~~~~~
@@ -194,13 +196,14 @@ out_tag      out    24     result tag
 out_status   out    2      result status
 out_count    out    4      result count
 out_stack    out    240    result labels, or read data in bits 31:0 of a
-                           completion
+                           read's completion
 ===========  =====  =====  ==================================================
 
 ``in_valid`` and ``in_cfg`` are never both 1. An operation is coded on
 ``in_data`` as below, and comes out 12 cycles later with ``out_cfg`` set and
-``out_valid`` clear. A completion defines only ``out_stack[31:0]``, and on an
-idle slot both flags are 0. All other outputs are then undefined.
+``out_valid`` clear. A read's completion holds the read data in
+``out_stack[31:0]``, and on an idle slot both flags are 0. All other outputs,
+and ``out_stack[31:0]`` of other completions, are then undefined.
 
 =======  ===========  ===================================================
 bits     field        meaning

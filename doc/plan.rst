@@ -60,7 +60,7 @@ found before a nesting drop.
 Policy match
 ~~~~~~~~~~~~
 
-Reserved bits of every table row are written 0 and ignored.
+Reserved bits of every table row are ignored. Write them as 0.
 
 The policy table has 512 entries in two ways of 256 sets. The set is an 8-bit
 fold of color and endpoint::
@@ -319,10 +319,10 @@ written three cycles apart), so software writes again every row that it was
 writing at a core reset.
 
 ``STATUS.CORE_RESET`` is set whenever the register half sees the core in reset,
-so after power-up it reads 1 if ``rst_reg_n`` was released before
-``rst_core_n``, and 0 if both were released together. A request that the core
-half had already completed when ``rst_core_n`` fell may instead be
-acknowledged normally. Either way every pipe is disabled after a core
+so after power-up it reads 1 if ``clk_reg`` first samples ``rst_core_n`` high
+on a later edge than ``rst_reg_n`` (G1 after F1), and 0 otherwise. A request
+that the core half had already completed when ``rst_core_n`` fell may instead
+be acknowledged normally. Either way every pipe is disabled after a core
 reset, and stays so until software enables it again. After its own reset the
 register half accepts a request only when the synchronized completion level is
 0, and the core half accepts one only after it has seen the synchronized request
@@ -344,7 +344,9 @@ domain. Pipeline registers are clock-gated by their slot's valid bit through
 an integrated clock gate whose test enable is ``scan_en``. ASAP7's scan
 flip-flop has only an inverted output, so a chain may invert data between
 cells. Scan is inserted after synthesis, and the RTL declares the scan ports
-with the outputs tied to 0.
+with the outputs tied to 0. Shift mode leaves the tables and every register
+undefined. Reset both domains and write the tables again before you return to
+``func`` mode.
 
 Floorplan
 ---------
