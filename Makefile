@@ -172,7 +172,7 @@ $(PIPE_BUILD)/check_floorplan.pass: $(PIPE_BUILD)/5_stitch.odb $(PIPE_BUILD)/2_f
 
 $(PIPE_BUILD)/2_floorplan.settings: $(PIPE_BUILD)/2_floorplan.odb
 
-# SLVT share
+# SLVT share of the placed partition, an early reading; check-slvt-block below judges the routed block
 $(PIPE_BUILD)/check_slvt.pass: $(PIPE_BUILD)/5_stitch.def scripts/check_slvt.py
 	@python3 scripts/check_slvt.py $(PIPE_BUILD)/5_stitch.def
 	@touch $@
@@ -263,6 +263,11 @@ pipe-check-outline: $(if $(filter reduced,$(PIPE_OUTLINE)),$(PIPE_BUILD)/final.o
 
 check-pipe: $(PIPE_BUILD)/check_floorplan.pass $(PIPE_BUILD)/check_slvt.pass
 
+# SLVT share of the routed partition alone
+.PHONY: check-slvt-pipe
+check-slvt-pipe: $(PIPE_BUILD)/final.def
+	@python3 scripts/check_slvt.py $(PIPE_BUILD)/final.def
+
 # Flow through global placement and stitching, with its checks
 ci-pipe: $(PIPE_BUILD)/checks.pass check-pipe
 
@@ -281,6 +286,7 @@ check-selftest: $(PIPE_BUILD)/5_stitch.odb $(PIPE_BUILD)/2_floorplan.settings
 	$(call expect_failure,check_slvt over its limit,python3 scripts/check_slvt.py tests/cases/slvt_over_limit.def)
 	$(call expect_failure,check_slvt on an unparsed line,python3 scripts/check_slvt.py tests/cases/slvt_unparsed.def)
 	$(call expect_failure,check_slvt on a missing file,python3 scripts/check_slvt.py tests/cases/no_such_file.def)
+	@$(MAKE) --no-print-directory check-slvt-selftest
 	$(call expect_failure,check_floorplan on bad settings,$(call check_floorplan,$(PIPE_BUILD)/5_stitch.odb,tests/cases/floorplan_settings_bad.txt))
 	$(call expect_failure,check_floorplan on an unparsed setting,$(call check_floorplan,$(PIPE_BUILD)/5_stitch.odb,tests/cases/floorplan_settings_unparsed.txt))
 	$(call expect_failure,check_floorplan on a missing database,$(call check_floorplan,$(PIPE_BUILD)/no_such_stage.odb,$(PIPE_BUILD)/2_floorplan.settings))
@@ -315,6 +321,25 @@ include scripts/outline.mk
 top-picture: $(TOP_LAYOUT)/final.png
 	cp $< runs/srh_top$(TOP_SUFFIX).png
 
+# SLVT share of the block as delivered
+# The routed partition, the routed top's own cells and the block, which is the top's cells and each partition
+# instance's, in the outline and release that TOP_OUTLINE and TOP_RELEASE name. It reads the DEFs that sign-off
+# reads and builds nothing.
+.PHONY: check-slvt-block check-slvt-selftest
+check-slvt-block:
+	@mkdir -p $(TOP_LAYOUT)/reports
+	@python3 scripts/check_slvt.py --top $(TOP_LAYOUT)/final.def --partition $(TOP_PIPE_BUILD)/final.def \
+	    | tee $(TOP_LAYOUT)/reports/check_slvt.log
+
+slvt_block = python3 scripts/check_slvt.py --top tests/cases/$(1).def --partition tests/cases/$(2).def
+check-slvt-selftest:
+	@mkdir -p $(PIPE_BUILD)/logs
+	@$(call slvt_block,slvt_block_top,slvt_block_pipe) > $(PIPE_BUILD)/logs/selftest.log 2>&1 \
+	    || { cat $(PIPE_BUILD)/logs/selftest.log; echo "selftest: check_slvt failed a block within its limit"; exit 1; }
+	$(call expect_failure,check_slvt on a partition over its limit,$(call slvt_block,slvt_block_top,slvt_over_limit))
+	$(call expect_failure,check_slvt on a spine over its limit,$(call slvt_block,slvt_block_spine_over,slvt_block_pipe))
+	$(call expect_failure,check_slvt on a top with no partition,$(call slvt_block,slvt_over_limit,slvt_block_pipe))
+
 
 # Sign-off command in CI
 # Each run gets its own folder, because a run empties its folder first.
@@ -336,7 +361,7 @@ signoff-early-top: $(TOP_SYNTH_BUILD)/1_synth.v
 
 CI_TARGETS += scan-shift-pipe netlist-xcheck-pipe scan-shift-selftest netlist-xcheck-selftest
 # The top's early run reads the partition's timing views, so the partition is routed first (about a minute).
-CI_TARGETS += signoff-ci-top signoff-ci-pipe signoff-early-pipe pipe signoff-early-top
+CI_TARGETS += signoff-ci-top signoff-ci-pipe signoff-early-pipe pipe check-slvt-pipe signoff-early-top
 # The four-state runs of the bench see faults that hide behind unknown SRAM read data in two-state simulation.
 CI_TARGETS += bench
 
@@ -363,12 +388,14 @@ signoff_outline_steps = \
     "$(MAKE) top-eco top-power-sources TOP_OUTLINE=$(1)" \
     "signoff run signoff/srh_pipe.toml $(2) --record -j $(SIGNOFF_THREADS)" \
     "flock build/.signoff-top.lock signoff run signoff/srh_top.toml $(2) $(TOP_SIGNOFF_VARS) --record -j $(TOP_SIGNOFF_THREADS)" \
-    "$(MAKE) handoff check-models TOP_OUTLINE=$(1)"
+    "$(MAKE) handoff check-models TOP_OUTLINE=$(1)" \
+    "$(MAKE) check-slvt-block TOP_OUTLINE=$(1)" \
+    "$(MAKE) check-slvt-block TOP_OUTLINE=$(1) TOP_RELEASE=1.1"
 
 SIGNOFF_LAST_STEPS := \
     "$(MAKE) outline-pins outline-record outline-record-selftest" \
     "$(MAKE) handoff-check-sdc-selftest check-models-selftest" \
-    "$(MAKE) checks-pipe checks-top checks-selftest" \
+    "$(MAKE) checks-pipe checks-top checks-selftest check-slvt-selftest" \
     "$(MAKE) checks-top TOP_OUTLINE=reduced"
 
 # Run steps in order, each whatever the one before gave
