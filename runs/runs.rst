@@ -316,3 +316,14 @@ tracks, and area is the die's.
      - 945 base, 2,282 reduced
      - 0 (sign-off)
      - 819.50 x 350.46, 819.50 x 332.64
+   * - ``slvt-01``
+     - both levels, both outlines
+     - SLVT share of the routed partition, spine and block, releases 1.1
+       and 1.2: at most 1.50% (release 1.1 spine, base), block 0.14% to
+       0.63%, against 32%
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
