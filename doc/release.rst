@@ -12,7 +12,10 @@ failing item, power at the workload, stands in ``signoff/pending``. Release
 1.2 is therefore not released, and release 1.1 stays the signed-off release.
 ``make check-models`` passed in both outlines, every port group within
 10.0 ps of sign-off, and so did the project's own checks, flat timing
-included.
+included. ``make signoff`` on a clean checkout of ``8b99612``, which adds the
+SLVT share of the routed block and leaves the layouts as they are, gave the
+same layouts, verdicts and figures (``release-07``); the block's SLVT share
+is 0.14% base and 0.25% reduced (``slvt-01``).
 
 The first candidate, ``8c52b64`` (``release-05``), failed base hold
 (+3.9 ps), one DRC marker in the reduced outline and the base model check

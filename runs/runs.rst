@@ -327,3 +327,14 @@ tracks, and area is the die's.
      - n/a
      - n/a
      - n/a
+   * - ``release-07``
+     - both levels, both outlines
+     - make signoff on a clean checkout of 8b99612, with the block's SLVT
+       share; verdicts, layouts and figures as release-06; SLVT share of
+       the block 0.14% base, 0.25% reduced
+     - 0 (worst +51.0 base, +44.7 reduced)
+     - 0
+     - +6.1 base, +6.0 reduced (FF)
+     - 945 base, 2,282 reduced
+     - 0 (sign-off)
+     - 819.50 x 350.46, 819.50 x 332.64

@@ -45,4 +45,5 @@ The check fails on a partition over the limit, on a spine over the limit with
 the block under it, and on a top that places no partition, and passes a good
 pair (``check-slvt-selftest``, cases ``tests/cases/slvt_block_*.def``).
 ``make signoff`` runs it in both outlines on both releases' layouts, and
-continuous integration checks the routed partition.
+continuous integration checks the routed partition. ``make signoff`` on a
+clean checkout of commit ``8b99612`` gave the same counts (``release-07``).
